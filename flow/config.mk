@@ -83,10 +83,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
+# ELECTRICAL REPAIR
+# Run r05 routed with weak cells on nets of 130 to 210 fF (2.2 to 2.7 ns each at
+# the slow corner) that repair had passed on placement estimates. Repair aims
+# at 40% of Liberty's slew limit and 60% of its capacitance limits instead.
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 40
+
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too.
+# Liberty's fanout limit of 8 binds the tree too. The leaf clusters are
+# driven by sg13g2_buf_8, since sg13g2_buf_16 on eight flops spent most of
+# the idle clock power in run r05. CTS_ARGS replaces the flow's arguments,
+# so the cluster size and buffer distance are repeated here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_buffer sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Port budgets follow the built tree, so timing repair moves from the CTS

@@ -326,6 +326,132 @@ foreach entry $hung {
   puts $sram_report $line
 }
 
+# WIDE CLOCK NETS
+# The tree builder gives a large gated branch a root buffer with 32 loads,
+# over the fanout limit of 8 and with a slow edge. Such loads are split into
+# groups of at most 8 by location, each behind a buffer of its own at the
+# group's centre.
+proc split_wide_net {block master net limit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  set net_name [$net getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set name "${net_name}_split_$group"
+    set buffer [odb::dbInst_create $block $master $name]
+    odb::dbNet_create $block "${name}_out"
+    [$block findNet "${name}_out"] setSigType CLOCK
+    connect_pin [get_nets $net_name] [get_pins "$name/A"]
+    connect_pin [get_nets "${name}_out"] [get_pins "$name/X"]
+    foreach member $members {
+      move_pin [lindex $member 2] "${name}_out"
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $groups
+}
+
+set split_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $fanout_limit && [net_driver $net] != "NULL"} {
+    incr split [split_wide_net $block $split_buffer $net $fanout_limit]
+  }
+}
+retime
+puts "post_cts: $split buffers added under clock nets over $fanout_limit loads"
+
+# PORT REGISTERS
+# Port budgets count from the mean arrival at the registers, and registers on
+# port paths must be within 0.5 ns of it. Those near the clk_core pin come
+# early, so each leaf net with such registers gets buffers ahead of them,
+# one at a time, until they are within 0.3 ns.
+set core_registers [lindex [clock_subtree $port_net] 1]
+set port_registers {}
+set skipped {clk_core clk_reg rst_core_n rst_reg_n scan_en test_mode}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[lsearch -exact $skipped [get_full_name $port]] >= 0} {
+    continue
+  }
+  if {[get_property $port direction] == "input"} {
+    set pins [all_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [all_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    if {[catch {set clock_pin "[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]/CLK"}]} {
+      continue
+    }
+    if {[lsearch -exact $core_registers $clock_pin] >= 0 && [lsearch -exact $port_registers $clock_pin] < 0} {
+      lappend port_registers $clock_pin
+    }
+  }
+}
+
+set port_delay_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set port_window 0.3
+set port_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set mean [mean_arrival $core_registers]
+  set early [dict create]
+  foreach pin $port_registers {
+    if {[pin_arrival $pin] < $mean - $port_window} {
+      set inst [$block findInst [string range $pin 0 end-4]]
+      dict lappend early [[[$inst findITerm CLK] getNet] getName] $pin
+    }
+  }
+  if {[dict size $early] == 0} {
+    break
+  }
+  dict for {net_name pins} $early {
+    set name "port_clock_delay_${port_buffers}"
+    lassign [[$block findInst [string range [lindex $pins 0] 0 end-4]] getLocation] x y
+    set buffer [odb::dbInst_create $block $port_delay_buffer $name]
+    odb::dbNet_create $block "${name}_out"
+    [$block findNet "${name}_out"] setSigType CLOCK
+    connect_pin [get_nets $net_name] [get_pins "$name/A"]
+    connect_pin [get_nets "${name}_out"] [get_pins "$name/X"]
+    foreach pin $pins {
+      move_pin $pin "${name}_out"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+  retime
+}
+set mean [mean_arrival $core_registers]
+set worst 0.0
+foreach pin $port_registers {
+  set worst [expr {max($worst, abs([pin_arrival $pin] - $mean))}]
+}
+puts [format "post_cts: %d port registers, %d delay buffers, worst %.3f ns from the mean %.3f ns" \
+  [llength $port_registers] $port_buffers $worst $mean]
+
 # INSERTION DELAY BY BRANCH
 set branches [list all $port_net]
 foreach name {u_gate_front u_gate_loop u_gate_corr} {

@@ -94,6 +94,37 @@ for {set i 0} {$i < $core_chains} {incr i} {
 }
 lappend chains $reg_order
 
+# CHAIN ENDS
+# A flop without a reset has its RESET_B tied high. At a chain's end it would
+# leave scan_out unknown after reset, so the nearest flop with a reset from
+# the end of the chain takes the last place.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net == "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ended {}
+foreach chain $chains {
+  set position [expr {[llength $chain] - 1}]
+  while {$position >= 0 && ![has_reset [lindex $chain $position]]} {
+    incr position -1
+  }
+  if {$position < 0} {
+    error "scan_stitch: a chain of [llength $chain] flops has no flop with a reset"
+  }
+  set last [lindex $chain $position]
+  lappend ended [concat [lreplace $chain $position $position] [list $last]]
+}
+set chains $ended
+
 # PORT BUFFERS
 # The scan ports had no loads, and scan_out a tie cell, when the flow
 # buffered the ports, so they get their own buffers here, placed at the pin.

@@ -52,13 +52,17 @@ module chan_input (
   end
 
   // SLOT COUNTER
-
+  // The slot leaves its own register, loaded with the frame start's zero one cycle early,
+  // because it fans out to most of the core and the counter's feedback must stay short.
   logic [6:0] expected_slot;  // slot of the sample in cycle 0 if no frame start
+  logic [6:0] slot_register;
+  logic [6:0] next_slot;
   logic       aligned;
   logic       last_slot;
 
-  assign slot      = frame_start ? 7'd0 : expected_slot;
-  assign last_slot = {1'b0, slot} == tone_count - 8'd1;
+  assign slot      = slot_register;
+  assign last_slot = {1'b0, slot_register} == tone_count - 8'd1;
+  assign next_slot = last_slot ? 7'd0 : slot_register + 7'd1;
 
   // SEQUENCE CHECK
 
@@ -70,9 +74,11 @@ module chan_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_slot <= '0;
+      slot_register <= '0;
       aligned       <= 1'b0;
     end else begin
-      expected_slot <= last_slot ? 7'd0 : slot + 7'd1;
+      expected_slot <= next_slot;
+      slot_register <= chan_frame ? 7'd0 : next_slot;
       if (frame_start) aligned <= 1'b1;
       else if (seq_error) aligned <= 1'b0;
     end

@@ -266,37 +266,67 @@ module control_registers (
   end
 
   // LOCK STATUS AND CHANGE
-  // The loop's change is applied after the host's W1C, so a change in the same cycle wins.
+  // The loop engine's lock outputs are registered here first, because the engine sits far
+  // from these vectors. Each 32-bit word loads only when its own tone or its W1C comes, so
+  // that the words stay clock gated while the loop is idle.
+  logic         lock_event;
+  logic [6:0]   lock_event_tone;
+  logic         lock_event_value;
   logic [127:0] lock_status;
   logic [127:0] lock_change;
-  logic [127:0] lock_status_next;
-  logic [127:0] lock_change_next;
 
-  always_comb begin
-    lock_status_next = lock_status;
-    lock_change_next = lock_change;
-    if (write_lock_change) begin
-      for (int word = 0; word < 4; word++) begin
-        if (word_index == 2'(word)) begin
-          lock_change_next[32 * word +: 32] = lock_change[32 * word +: 32] & ~access_wdata;
-        end
-      end
-    end
-    if (lock_write) begin
-      lock_status_next[lock_tone] = lock_value;
-      if (lock_status[lock_tone] != lock_value) begin
-        lock_change_next[lock_tone] = 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_event       <= 1'b0;
+      lock_event_tone  <= '0;
+      lock_event_value <= 1'b0;
+    end else begin
+      lock_event <= lock_write;
+      if (lock_write) begin
+        lock_event_tone  <= lock_tone;
+        lock_event_value <= lock_value;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lock_status <= '0;
-      lock_change <= '0;
-    end else begin
-      lock_status <= lock_status_next;
-      lock_change <= lock_change_next;
+  // The loop's change is applied after the host's W1C, so a change in the same cycle wins
+  for (genvar word = 0; word < 4; word++) begin : g_lock_word
+    logic        event_here;
+    logic        clear_here;
+    logic [31:0] status_word;
+    logic [31:0] status_next;
+    logic [31:0] change_next;
+
+    assign event_here = lock_event && lock_event_tone[6:5] == 2'(word);
+    assign clear_here = write_lock_change && word_index == 2'(word);
+    assign status_word = lock_status[32 * word +: 32];
+
+    always_comb begin
+      status_next = status_word;
+      change_next = lock_change[32 * word +: 32];
+      if (clear_here) begin
+        change_next = change_next & ~access_wdata;
+      end
+      if (event_here) begin
+        status_next[lock_event_tone[4:0]] = lock_event_value;
+        if (status_word[lock_event_tone[4:0]] != lock_event_value) begin
+          change_next[lock_event_tone[4:0]] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lock_status[32 * word +: 32] <= '0;
+        lock_change[32 * word +: 32] <= '0;
+      end else begin
+        if (event_here) begin
+          lock_status[32 * word +: 32] <= status_next;
+        end
+        if (event_here || clear_here) begin
+          lock_change[32 * word +: 32] <= change_next;
+        end
+      end
     end
   end
 
@@ -317,8 +347,10 @@ module control_registers (
       gain_write_data   <= '0;
     end else begin
       gain_write_enable <= write_gain;
-      gain_write_tone   <= access_address[6:0];
-      gain_write_data   <= access_wdata;
+      if (write_gain) begin
+        gain_write_tone <= access_address[6:0];
+        gain_write_data <= access_wdata;
+      end
     end
   end
 

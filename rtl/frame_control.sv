@@ -158,23 +158,48 @@ module frame_control #(
   end
 
   // PER-TONE FLAGS
-
+  // A tone's processed bit is decoded from the slot and its own enable, which equals
+  // process for that tone without the 128-way multiplexer. Each 32-bit word loads only
+  // in a cycle that can change it, so that the words stay clock gated while idle.
+  logic [127:0] enable_now;
   logic [127:0] processed;
   logic [127:0] dropped;
   logic [127:0] valid_clear;
 
-  assign processed   = process ? 128'd1 << slot : '0;
+  assign enable_now  = frame_start ? enable_next : enable_active;
   assign dropped     = drop ? 128'd1 << drop_tone : '0;
   assign valid_clear = frame_start ? newly_enabled | {128{resync_done}} : '0;
 
+  always_comb begin
+    for (int index = 0; index < 128; index++) begin
+      processed[index] = active_now && enable_now[index] && slot == 7'(index);
+    end
+  end
+
   // A drop that meets the processing of its own tone leaves the flag set
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid   <= '0;
-      restart <= '0;
-    end else begin
-      valid   <= (valid & ~valid_clear) | processed;
-      restart <= ((restart | {128{decimation_apply}}) & ~processed) | dropped;
+  for (genvar word = 0; word < 4; word++) begin : g_flag_word
+    logic slot_here;
+    logic valid_load;
+    logic restart_load;
+
+    assign slot_here    = active_now && slot[6:5] == 2'(word);
+    assign valid_load   = frame_start || slot_here;
+    assign restart_load = decimation_apply || slot_here || (drop && drop_tone[6:5] == 2'(word));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid[32 * word +: 32]   <= '0;
+        restart[32 * word +: 32] <= '0;
+      end else begin
+        if (valid_load) begin
+          valid[32 * word +: 32] <= (valid[32 * word +: 32] & ~valid_clear[32 * word +: 32])
+                                    | processed[32 * word +: 32];
+        end
+        if (restart_load) begin
+          restart[32 * word +: 32] <= ((restart[32 * word +: 32] | {32{decimation_apply}})
+                                       & ~processed[32 * word +: 32]) | dropped[32 * word +: 32];
+        end
+      end
     end
   end
 
