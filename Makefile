@@ -42,7 +42,7 @@ ci: model-test
 	$(MAKE) -j 3 --output-sync=target ci-function ci-flow ci-reference
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
 
 ci-flow: flow-ci
 	$(MAKE) early
@@ -51,9 +51,17 @@ ci-reference: sky130-synth
 	$(PYTHON) scripts/compare_builds.py --out build/compare -j 3
 
 # FULL SIGN-OFF
-# From a clean checkout to GDS, then the sign-off command on every group and our own checks.
-# The own checks run even when the command fails, so that every miss is listed at once.
+# From a clean checkout to GDS, then the post-route ECO, judged on sign-off's own extraction of
+# the routed base database, then the sign-off command on every group and our own checks. The
+# own checks run even when the command fails, so that every miss is listed at once.
+BASE_RESULTS = build/flow/results/ihp-sg13g2/pn_tracker/base
+BASE_PARASITICS = build/signoff/base_parasitics
+
 signoff: gds sky130-synth
+	signoff run $(SIGNOFF_CONFIG) -D results=$(BASE_RESULTS) --only corners,parasitics \
+		--out $(BASE_PARASITICS) -j $(THREADS)
+	$(MAKE) eco ECO_SPEF_SLOW=$(CURDIR)/$(BASE_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+		ECO_SPEF_FAST=$(CURDIR)/$(BASE_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pn_tracker -j $(THREADS); \
 	status=$$?; \
 	$(MAKE) own-checks || status=1; \

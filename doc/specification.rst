@@ -129,7 +129,9 @@ frequency add ends. ``f << 8`` is the 24-bit frequency placed in bits 31:8 of a 
 
 The tone is locked when both channels' updated counters (count_n) are at least LOCK_COUNT.
 LOCK_THRESHOLD and LOCK_COUNT are read live in cycles C + 1 and C + 2 of each sample. LOCK_STATUS[k] is
-written at every update of tone k, and LOCK_CHANGE[k] is set when that write changes it.
+written at every update of tone k, and LOCK_CHANGE[k] is set when that write changes it. The
+write lands two cycles after the tone's state write-back, because the engine's lock outputs are
+registered beside the 128-bit status vectors, which lie across the die from the engine.
 
 Decimator
 ---------

@@ -390,22 +390,44 @@ puts "post_cts: $split buffers added under clock nets over $fanout_limit loads"
 # port paths must be within 0.5 ns of it. Those near the clk_core pin come
 # early, so each leaf net with such registers gets buffers ahead of them,
 # one at a time, until they are within 0.3 ns.
+# Port paths are found by walking from each port through buffers and
+# inverters to the first flip-flops, which is how the ports reach them.
+proc port_flops {net direction depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction == "input" && [$iterm isInputSignal]} {
+      if {[regexp {^sg13g2_s?df} $master]} {
+        lappend flops "[$inst getName]/CLK"
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $depth > 0} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend flops {*}[port_flops [$output getNet] input [expr {$depth - 1}]]
+          }
+        }
+      }
+    } elseif {$direction == "output" && [$iterm isOutputSignal]} {
+      if {[regexp {^sg13g2_s?df} $master]} {
+        lappend flops "[$inst getName]/CLK"
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $depth > 0} {
+        lappend flops {*}[port_flops [[$inst findITerm A] getNet] output [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $flops
+}
+
 set core_registers [lindex [clock_subtree $port_net] 1]
 set port_registers {}
 set skipped {clk_core clk_reg rst_core_n rst_reg_n scan_en test_mode}
-foreach port [concat [all_inputs] [all_outputs]] {
-  if {[lsearch -exact $skipped [get_full_name $port]] >= 0} {
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [lsearch -exact $skipped [$bterm getName]] >= 0} {
     continue
   }
-  if {[get_property $port direction] == "input"} {
-    set pins [all_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [all_fanin -to $port -startpoints_only -flat]
-  }
-  foreach pin $pins {
-    if {[catch {set clock_pin "[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]/CLK"}]} {
-      continue
-    }
+  set direction [expr {[$bterm getIoType] == "INPUT" ? "input" : "output"}]
+  foreach clock_pin [port_flops $net $direction 4] {
     if {[lsearch -exact $core_registers $clock_pin] >= 0 && [lsearch -exact $port_registers $clock_pin] < 0} {
       lappend port_registers $clock_pin
     }

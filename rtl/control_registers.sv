@@ -2,6 +2,7 @@
 module control_registers (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     input  logic         access_valid,
     input  logic         access_write,
@@ -315,17 +316,30 @@ module control_registers (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Synthesis turned the status word's load into one enable per bit, which no gate serves,
+    // so the word has a gate of its own.
+    logic status_clk;
+
+    clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (event_here),
+        .test_enable (test_enable),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk or negedge rst_n) begin
       if (!rst_n) begin
         lock_status[32 * word +: 32] <= '0;
-        lock_change[32 * word +: 32] <= '0;
       end else begin
-        if (event_here) begin
-          lock_status[32 * word +: 32] <= status_next;
-        end
-        if (event_here || clear_here) begin
-          lock_change[32 * word +: 32] <= change_next;
-        end
+        lock_status[32 * word +: 32] <= status_next;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lock_change[32 * word +: 32] <= '0;
+      end else if (event_here || clear_here) begin
+        lock_change[32 * word +: 32] <= change_next;
       end
     end
   end

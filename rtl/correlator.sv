@@ -323,10 +323,18 @@ module correlator (
   end
 
   // SATURATING ADD
+  // The upper half is added for both carries and selected by the lower half's carry, because
+  // a plain 33-bit sum and the saturation mux behind it missed the clock after routing (r07).
   function automatic logic [32:0] saturating_sum(input logic [31:0] total,
                                                  input logic [31:0] term);
+    logic [16:0] low;
+    logic [16:0] high_zero;
+    logic [16:0] high_one;
     logic [32:0] wide;
-    wide = {total[31], total} + {term[31], term};
+    low       = {1'b0, total[15:0]} + {1'b0, term[15:0]};
+    high_zero = {total[31], total[31:16]} + {term[31], term[31:16]};
+    high_one  = {total[31], total[31:16]} + {term[31], term[31:16]} + 17'd1;
+    wide      = {low[16] ? high_one : high_zero, low[15:0]};
     if (wide[32] != wide[31]) begin
       return {1'b1, wide[32], {31{!wide[32]}}};
     end
@@ -340,12 +348,17 @@ module correlator (
     end
   end
 
+  // The flag is one cycle behind the write, because it only feeds a sticky status bit
+  logic [1:0] lane_overflow;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      saturated <= 1'b0;
+      lane_overflow <= '0;
+      saturated     <= 1'b0;
     end else begin
-      saturated <= |(acc_write_next & {sum_high[1][32] || sum_low[1][32],
-                                       sum_high[0][32] || sum_low[0][32]});
+      lane_overflow <= acc_write_next & {sum_high[1][32] || sum_low[1][32],
+                                         sum_high[0][32] || sum_low[0][32]};
+      saturated     <= |lane_overflow;
     end
   end
 

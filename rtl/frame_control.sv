@@ -4,6 +4,7 @@ module frame_control #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     input  logic [6:0]   slot,
     input  logic         frame_start,
@@ -135,7 +136,6 @@ module frame_control #(
       tone_count         <= 8'd128;
       log2_d             <= 4'd4;
       dump_shift_active  <= 4'd4;
-      enable_active      <= '0;
     end else begin
       run_delay1 <= run;
       run_delay2 <= run_delay1;
@@ -153,7 +153,25 @@ module frame_control #(
         dump_shift_active <= dump_shift_shadow;
       end
 
-      if (frame_start) enable_active <= enable_next;
+    end
+  end
+
+  // Synthesis gave the enable vector no load enable of its own, so it was clocked in every
+  // idle cycle. Its own gate opens at frame starts only.
+  logic enable_clk;
+
+  clock_gate u_enable_gate (
+      .clk         (clk),
+      .enable      (frame_start),
+      .test_enable (test_enable),
+      .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_active <= '0;
+    end else begin
+      enable_active <= enable_next;
     end
   end
 

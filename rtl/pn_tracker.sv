@@ -166,6 +166,7 @@ module pn_tracker #(
   ) u_frame_control (
       .clk                (clk_core),
       .rst_n              (core_reset_n),
+      .test_enable        (scan_en),
       .slot               (slot),
       .frame_start        (frame_start),
       .seq_error          (seq_error),
@@ -394,6 +395,7 @@ module pn_tracker #(
   control_registers u_control_registers (
       .clk                (clk_core),
       .rst_n              (core_reset_n),
+      .test_enable        (scan_en),
       .access_valid       (access_valid),
       .access_write       (access_write),
       .access_address     (access_address),

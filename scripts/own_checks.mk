@@ -1,7 +1,8 @@
 # SETTINGS
 PYTHON ?= python3
 OWN_CHECKS_OUT = $(CURDIR)/build/own_checks
-OWN_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/pn_tracker/$(or $(FLOW_VARIANT),base)
+OWN_BASE ?= $(CURDIR)/build/flow/results/ihp-sg13g2/pn_tracker/base
+OWN_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/pn_tracker/eco
 OWN_SIGNOFF ?= $(CURDIR)/build/signoff/pn_tracker
 OWN_THREADS ?= 3
 OWN_ODB_PYTHON = openroad -python -exit -no_splash -no_init
@@ -10,7 +11,7 @@ OWN_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FINAL_NETLIST ?= $(OWN_RESULTS)/6_final.v
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
-SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
+SYNTH_NETLIST ?= $(OWN_BASE)/1_2_yosys.v
 
 .PHONY: own-checks scan-sim reset-xcheck insertion-delay power-ratio current-density
 

@@ -1,11 +1,13 @@
 include = ["signoff/pn_tracker.limits.toml", "signoff/pn_tracker.power.toml"]
 design = "design.json"
 
+# The layout is the post-route ECO variant, written from the base variant's routed database.
 [vars]
-results = "build/flow/results/ihp-sg13g2/pn_tracker/base"
+base = "build/flow/results/ihp-sg13g2/pn_tracker/base"
+results = "build/flow/results/ihp-sg13g2/pn_tracker/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

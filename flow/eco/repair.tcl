@@ -5,12 +5,16 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set setup_margin 0.05
+set setup_margin 0.15
 set hold_margin 0.05
 set antenna_rounds 3
 set start [clock seconds]
 
-foreach file [list $base/6_final.odb $base/6_final.sdc $base/6_final.spef] {
+# Sign-off's own extractions, where given, else the flow's nominal one for both corners
+set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne "" ? $::env(ECO_SPEF_SLOW) : "$base/6_final.spef"}]
+set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] && $::env(ECO_SPEF_FAST) ne "" ? $::env(ECO_SPEF_FAST) : "$base/6_final.spef"}]
+
+foreach file [list $base/6_final.odb $base/6_final.sdc $spef_slow $spef_fast] {
   if {![file exists $file]} {
     error "eco: no $file"
   }
@@ -31,9 +35,13 @@ foreach sram $srams {
 read_db $base/6_final.odb
 read_sdc $base/6_final.sdc
 source $platform_dir/setRC.tcl
-read_spef -corner slow $base/6_final.spef
-read_spef -corner fast $base/6_final.spef
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
 set_propagated_clock [all_clocks]
+
+# Nets that the repair creates or changes have no SPEF. Without this they are
+# timed with no wire at all (EST-0027), which hid a 2.8 ns slew in run r06.
+est::set_parasitics_src placement
 set_dont_use {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ROUTING LAYERS

@@ -1,0 +1,5 @@
+read_db $::env(VIEWS_ODB)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
+write_spef $::env(VIEWS_OUT)
