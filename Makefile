@@ -30,6 +30,7 @@ include flow/flow.mk
 include reference/sky130/sky130.mk
 include scripts/own_checks.mk
 include flow/eco.mk
+include flow/views.mk
 
 # SIGNOFF EARLY CHECKS ON THE PLACED DATABASE
 early:

@@ -507,7 +507,10 @@ enables come from registers on the free branch.
 The busy timer is a free-branch counter started by each pop. It covers the 16 cycles of an entry
 and the write-back drain, so that the gate never closes with some lags of a pair unwritten.
 Configuration, status, the gain table, the bridge, the slot counter and the counters stay on the
-free branch, where synthesis adds fine-grained gates on their load enables.
+free branch, where synthesis adds fine-grained gates on their load enables. The four lock status
+words and the active tone enable vector have gates of their own in the RTL, opened by a lock
+write to the word and by a frame start, because synthesis found no shared load enable for them
+and left 256 flip-flops clocked in every idle cycle (run r07).
 
 Every SRAM's clock pin is tapped ahead of its registers' leaves. The macros need about 1.0 ns of
 hold on A_DIN and A_BM at the slow corner and have negative setup, so each macro is clocked about

@@ -20,6 +20,9 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/, \
 
 .PHONY: views
 
+# The sessions run one at a time, each on VIEWS_THREADS threads.
+.NOTPARALLEL: $(VIEWS_DIR)/views.txt
+
 views: $(VIEWS_DIR)/views.txt
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB)
 
@@ -45,8 +48,9 @@ $(VIEWS_DIR)/pn_tracker.lef: $(VIEWS_ODB) flow/views/abstract.tcl | $(VIEWS_LOGS
 # PARASITICS
 # The platform has a single rules file (rcx_patterns.rules, a link to
 # IHP_rcx_patterns.rules) with one nominal model, so one extraction is made and
-# copied for the slow and fast corners. The three SPEFs are the same nominal RC.
-# Only the cells' corner differs between the timing models.
+# copied for the slow and fast corners. The three SPEFs are the same nominal RC,
+# and only the cells' corner differs between the timing models. Sign-off times
+# the slow corner with maximum RC and the fast one with minimum RC instead.
 $(VIEWS_DIR)/pn_tracker_typ.spef: $(VIEWS_ODB) flow/views/extract.tcl | $(VIEWS_LOGS)
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) VIEWS_OUT=$@ \
 		$(VIEWS_OPENROAD) flow/views/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract.log
@@ -56,7 +60,7 @@ $(VIEWS_DIR)/pn_tracker_slow.spef $(VIEWS_DIR)/pn_tracker_fast.spef: $(VIEWS_DIR
 
 # TIMING MODELS
 # Each corner is written in a session of its own. With several corners loaded,
-# the fast model took the slow clock-to-output, which hides hold misses at the top.
+# the fast model gets the slow clock-to-output, which hides hold misses at the top.
 $(VIEWS_DIR)/pn_tracker_slow_1p08V_125C.lib: $(VIEWS_DIR)/pn_tracker_slow.spef
 $(VIEWS_DIR)/pn_tracker_typ_1p20V_25C.lib: $(VIEWS_DIR)/pn_tracker_typ.spef
 $(VIEWS_DIR)/pn_tracker_fast_1p32V_m40C.lib: $(VIEWS_DIR)/pn_tracker_fast.spef

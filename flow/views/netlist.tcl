@@ -1,6 +1,7 @@
 read_db $::env(VIEWS_ODB)
 
-# Filler has supply pins only, so it is left out as in the flow's own netlist.
+# Filler has supply pins only and no devices, so it is left out. The antenna
+# diodes stay for LVS at the top, although the flow's netlist drops them.
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

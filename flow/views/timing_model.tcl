@@ -24,5 +24,8 @@ set_propagated_clock [all_clocks]
 foreach port [all_inputs] {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
 }
+if {[get_property [get_ports clk_core] slew_max] > 0} {
+  error "timing model: clk_core still has a driving cell"
+}
 
 write_timing_model -library_name pn_tracker_$corner -cell_name pn_tracker $::env(VIEWS_OUT)
