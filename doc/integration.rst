@@ -97,13 +97,44 @@ on the south edge under the west strip. Routing uses Metal1 to TopMetal1.
 Scan
 ----
 
-Eight chains are planned (``scan_in[7:0]``, ``scan_out[7:0]``): chain 7 holds the ``clk_reg``
-flip-flops and chains 0 to 6 share the ``clk_core`` flip-flops. In ``shift``, ``test_mode``
-bypasses both reset synchronizers and opens every clock gate through its test enable. The chains
-are not stitched yet, and ``scan_out`` is tied low until they are.
+Eight chains are stitched by location after placement (``scan_in[7:0]``, ``scan_out[7:0]``).
+Chain 7 holds the ``clk_reg`` flip-flops and chains 0 to 6 share the ``clk_core`` flip-flops
+evenly. Every chain ends on a flip-flop with a reset, so ``scan_out`` is known after reset, and
+none ends on a synchronizer's first stage. In ``shift``, ``test_mode`` bypasses both reset
+synchronizers and ``scan_en`` opens every clock gate through its test enable. The chain order of
+a given layout is in its final netlist (the ``SCD`` connections).
 
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, netlist, SPEF and SDC are built by the Makefile from a routed database, which
-does not exist yet. Only the placed database is built so far.
+``make views`` writes the views of a routed variant (``VIEWS_VARIANT``, default ``eco``, the
+post-route ECO) to ``build/views/VARIANT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``pn_tracker.gds``
+     - the layout, fill included
+   * - ``pn_tracker.lef``
+     - abstract with the pins on their placed layers and the supply pins on the TopMetal1
+       straps; the block must sit on the routing track grid
+   * - ``pn_tracker_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - timing models, each written in a session with only its own corner loaded, from the
+       ``func`` constraints without the input drive, so the top's own drivers are not counted
+       twice
+   * - ``pn_tracker.v``, ``pn_tracker.pg.v``
+     - the final netlist, without and with supply pins (the latter with antenna diodes, for LVS)
+   * - ``pn_tracker_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics from the platform's one extraction rule set, so the three files are equal and
+       hold nominal RC
+   * - ``pn_tracker_func.sdc``, ``pn_tracker_shift.sdc``, ``pin_order.cfg``
+     - the block's constraints and pin order
+   * - ``views.txt``
+     - each file's size, the variant and the commit
+
+The SDC files source the sign-off tool's ``sdc.tcl`` for the mean clock arrival at the port
+registers, so the top needs that tool installed to read them as they are. The port table is in
+``doc/port_table.rst``. ``scripts/check_views.py`` holds the views to each other and to the
+database at the end of ``make views``.

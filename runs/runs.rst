@@ -78,3 +78,13 @@ not produce the figure.
      - 0 (router)
      - 1.26
      - ``r06_eco.rst``
+   * - r07
+     - 3dd76de
+     - detailed route (final stage lost, see record)
+     - -2.917 (sign-off)
+     - -90.1
+     - -0.155 slow, -0.082 fast
+     - 0
+     - 0 (router)
+     - 1.26
+     - ``r07_lock_flags_route.rst``

@@ -102,6 +102,68 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK NETS WITH FAR LOADS
+# Where the flow bypassed a latency buffer, a tree buffer was left driving
+# loads up to 900 um away, and their clock pins saw 345 ps of slew at the
+# typical corner (r07). Loads over 250 um from their driver get a buffer
+# halfway between the driver and their centre.
+set far_limit [expr {250 * [$block getDbUnitsPerMicron]}]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set far_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver == "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set sum_x [expr {$sum_x + [lindex $load 0]}]
+    set sum_y [expr {$sum_y + [lindex $load 1]}]
+  }
+  set middle_x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+  set middle_y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+  set name "eco_clock_far_$far_nets"
+  set net_name [$net getName]
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  odb::dbNet_create $block "${name}_out"
+  [$block findNet "${name}_out"] setSigType CLOCK
+  connect_pin [get_nets $net_name] [get_pins "$name/A"]
+  connect_pin [get_nets "${name}_out"] [get_pins "$name/X"]
+  foreach load $far {
+    set pin [get_pins [lindex $load 2]]
+    disconnect_pin [get_nets $net_name] $pin
+    connect_pin [get_nets "${name}_out"] $pin
+  }
+  $buffer setLocation $middle_x $middle_y
+  $buffer setPlacementStatus PLACED
+  incr far_nets
+}
+lappend summary "clock nets with far loads rebuffered: $far_nets"
+puts [lindex $summary end]
+
 # REPAIR
 global_route -start_incremental
 repair_design -verbose
