@@ -105,9 +105,11 @@ foreach net [$block getNets] {
 # CLOCK NETS WITH FAR LOADS
 # Where the flow bypassed a latency buffer, a tree buffer was left driving
 # loads up to 900 um away, and their clock pins saw 345 ps of slew at the
-# typical corner (r07). Loads over 250 um from their driver get a buffer
-# halfway between the driver and their centre.
+# typical corner (r07). On clock nets with more than 0.2 ns of slew at the
+# slow corner, loads over 250 um from their driver get a buffer halfway
+# between the driver and their centre.
 set far_limit [expr {250 * [$block getDbUnitsPerMicron]}]
+set slew_limit 0.2                       ;# ns
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set far_nets 0
 foreach net [$block getNets] {
@@ -121,6 +123,13 @@ foreach net [$block getNets] {
     }
   }
   if {$driver == "NULL"} {
+    continue
+  }
+  set worst_slew 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  if {$worst_slew < $slew_limit} {
     continue
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y

@@ -39,27 +39,28 @@ figure needs a stage that has not been run yet.
 
 ## Status
 
+RTL freeze is declared at commit a36561c. Every later RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI from this commit on.
+
 Closed:
 - specification, interface document, design review table and verification plan (`doc/`);
 - bit-exact reference model with its own tests and the generated test cases;
 - RTL of every unit, with the IHP and sky130 wrappers as the only difference between the builds;
 - self-checking testbench with ten runs, passing on both builds with identical output; coverage
-  and mutant bars met (29 of 30 and 17 of 20 mutants caught);
+  100% of lines and 351 of 352 branches, mutants 29 of 30 and 16 of 20 caught (commit a36561c);
 - constraints for `func` and `shift`, sign-off configuration, sky130 reference synthesis and the
   port table (`doc/port_table.rst`);
-- flow to GDS on the designed floorplan: scan flip-flops and eight stitched chains, clock tree with
-  the SRAMs clocked ahead of their registers, routing with no DRC from the router, fill.
+- flow to GDS on the designed floorplan: scan flip-flops and eight stitched chains, each ending on
+  a flip-flop with a reset, clock tree with the SRAMs clocked ahead of their registers and the
+  port registers within 0.3 ns of the mean arrival, routing with no DRC from the router, fill;
+- post-route ECO on sign-off's own extraction (`make eco`), and the hand-off views (`make views`).
 
 Open:
-- setup (-1.911 ns) and hold (-0.245 ns) on the routed layout (the post-route ECO of r06 meets
-  hold at every corner and brings sign-off setup to -0.905 ns), clock slew and port skew, slew and
-  capacitance limits: a post-route repair and a register stage on the lock status path;
-- idle power ratio (22.4% against 15%) and the unknown `scan_out[6]` after reset in the
-  four-state check;
-- the hand-off views (LEF, Liberty, netlist, SPEF, SDC) as make targets;
-- the planned size: the design is about 48,000 cells against the requirements' 31,000, because
+- setup and hold on the routed layout, clock-pin slew at the typical corner and the remaining
+  slew and capacitance misses (figures in the table and in `signoff/pending`);
+- the planned size: the design is about 48,500 cells against the requirements' 31,000, because
   the combinational logic is about twice the estimate (specification, Size);
-- RTL freeze and coverage in CI.
+- the outline in the locked limits, which follows the freeze through an issue.
 
 The design is not signed off. Open items stand in `signoff/pending`.
 
@@ -89,11 +90,13 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make final`, `make gds` | the flow's later stages |
 | `make eco` | the post-route repair round on the routed database (flow variant `eco`) |
+| `make views` | the hand-off views of the `eco` variant under `build/views` |
 | `make own-checks` | scan shift, four-state reset, insertion delay, power ratio, current density |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the own checks |
+| `make signoff` | everything from a clean checkout to GDS and the ECO, the sign-off command and the own checks |
 | `make sky130-synth`, `make port-table` | the sky130 reference synthesis and the port table figures |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. A layout run reads the RTL again at its
+last stage, so the checkout's RTL must stay unchanged until the run has ended.
 
 ## Layout
 
