@@ -390,17 +390,22 @@ puts "post_cts: $split buffers added under clock nets over $fanout_limit loads"
 # port paths must be within 0.5 ns of it. Those near the clk_core pin come
 # early, so each leaf net with such registers gets buffers ahead of them,
 # one at a time, until they are within 0.3 ns.
-# Port paths are found by walking from each port through buffers and
-# inverters to the first flip-flops, which is how the ports reach them.
+# Port paths are found by walking from each port through the logic to the
+# first flip-flops. The slot register, behind a multiplexer on chan_frame,
+# was missed in run r08 when the walk passed buffers only.
 proc port_flops {net direction depth} {
   set flops {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    if {[$master getType] == "BLOCK"} {
+      continue
+    }
+    set is_flop [regexp {^sg13g2_s?df} [$master getName]]
     if {$direction == "input" && [$iterm isInputSignal]} {
-      if {[regexp {^sg13g2_s?df} $master]} {
+      if {$is_flop} {
         lappend flops "[$inst getName]/CLK"
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $depth > 0} {
+      } elseif {$depth > 0} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
             lappend flops {*}[port_flops [$output getNet] input [expr {$depth - 1}]]
@@ -408,14 +413,18 @@ proc port_flops {net direction depth} {
         }
       }
     } elseif {$direction == "output" && [$iterm isOutputSignal]} {
-      if {[regexp {^sg13g2_s?df} $master]} {
+      if {$is_flop} {
         lappend flops "[$inst getName]/CLK"
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $depth > 0} {
-        lappend flops {*}[port_flops [[$inst findITerm A] getNet] output [expr {$depth - 1}]]
+      } elseif {$depth > 0} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+            lappend flops {*}[port_flops [$input getNet] output [expr {$depth - 1}]]
+          }
+        }
       }
     }
   }
-  return $flops
+  return [lsort -unique $flops]
 }
 
 set core_registers [lindex [clock_subtree $port_net] 1]
@@ -427,7 +436,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set direction [expr {[$bterm getIoType] == "INPUT" ? "input" : "output"}]
-  foreach clock_pin [port_flops $net $direction 4] {
+  foreach clock_pin [port_flops $net $direction 6] {
     if {[lsearch -exact $core_registers $clock_pin] >= 0 && [lsearch -exact $port_registers $clock_pin] < 0} {
       lappend port_registers $clock_pin
     }

@@ -88,3 +88,13 @@ not produce the figure.
      - 0 (router)
      - 1.26
      - ``r07_lock_flags_route.rst``
+   * - r08
+     - a36561c
+     - GDS, full sign-off
+     - -0.631 (sign-off)
+     - -1.91
+     - -0.171 slow, -0.118 fast
+     - 0
+     - 0 (router); LVS clean
+     - 1.26
+     - ``r08_freeze_signoff.rst``

@@ -1,0 +1,68 @@
+r08: frozen RTL to GDS, sign-off and post-route ECO
+===================================================
+
+Commit a36561c (RTL freeze), flow variant ``r08``, 6 threads, with the same scripts that
+``make signoff`` runs on ``base``. Against r07 the RTL gives the lock status words and the active
+tone enable vector clock gates of their own and the correlator a carry-select saturating sum
+with the saturation flag one cycle later.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 100,172 cells, 48,545 without buffers and ties; 10,487 flip-flops, 169 clock gates, ten
+       SRAMs
+   * - floorplan
+     - die 2444.64 x 1538.46 um, core 2424.48 x 1515.78 um (3.675 mm2), 53%
+   * - placement
+     - 55% utilization
+   * - clock tree
+     - mean ``clk_core`` arrival 2.382 ns, latest 2.699 ns; SRAMs 0.7 ns ahead of their
+       registers; 86 port registers found, 9 delay buffers, worst 0.299 ns from the mean;
+       setup +0.06 ns on placement estimates, 723 hold buffers
+   * - global route
+     - no overflow; repair from -0.836 to +0.003 ns; 11 hold buffers; 59% utilization
+   * - detailed route
+     - 0 violations (2,860 s), one antenna round
+   * - final report (flow extraction)
+     - setup -0.095 ns, hold -0.222 ns
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run`` with every group, ``-D base=... -D results=...`` pointing at the ``r08``
+results, 8 cores (``build/signoff/r08``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r08
+   * - ``lock``, ``design``, ``bench``, ``coverage``, ``size``, ``structure``, ``crossings``,
+       ``equiv``, ``gatesim``, ``placement``, ``macros``, ``grid``, ``antenna``, ``power``,
+       ``parasitics``, ``corners``, ``sdc``, ``constrained``, ``exceptions``
+     - pass
+   * - ``slack``
+     - setup -0.631 ns at the slow corner (8 endpoints, TNS -1.91 ns), from
+       ``u_chan_input.slot[0]`` to ``u_loop_engine.control_stage[7]``; hold -0.171 ns slow,
+       -0.118 ns fast (34 endpoints at fast), ``chan_b_i`` input registers
+   * - ``clocks``
+     - port-register skew 0.675 ns on ``clk_core`` (7 of 93 port registers, the slot register),
+       clock-pin slew 257 ps at typical on 2 pins
+   * - ``electrical``
+     - one pin over its capacitance limit (316 fF against 300 fF)
+
+The slot register is a port register because ``chan_frame`` loads it through a multiplexer. The
+tree's port-register delay walked from the ports through buffers only, so the slot register
+kept its early clock (1.363 ns against a mean of 2.038 ns). The walk now passes any standard
+cell up to six levels and finds the 93 port registers that sign-off counts (tried on the r08
+tree database).
+
+Own checks on the same database: ``scan-sim`` passes (chains of 1,478 or 1,479 and 131),
+``reset-xcheck`` passes on the synthesized and the final netlist (every chain now ends on a
+flip-flop with a reset), ``insertion-delay`` passes at 2.682 ns.

@@ -10,32 +10,33 @@ sky130hd reference is synthesized from the same RTL with its own wrappers and is
 
 ![routed layout](runs/layout_final.png)
 
-The picture is the routed design of run r05 (flow variant `base`).
+The picture is the routed design of run r08 (commit a36561c).
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, each named with its commit. A dash means that the
-figure needs a stage that has not been run yet.
+Figures come from the runs in `runs/`, each named with its commit. Run r08 is the frozen RTL
+(commit a36561c) taken to GDS and signed off with every group of the `signoff` command.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | -1.911 ns, 208 endpoints (miss); -0.905 ns, 189 endpoints after the ECO | r05 sign-off, 14c1707; r06 sign-off timing, 74994da |
-| hold, slow and fast, both modes | slack at least 0 | -0.245 ns slow, -0.129 ns fast (miss); met after the ECO | r05 sign-off, 14c1707; r06 sign-off timing, 74994da |
-| shift mode setup at 40 ns | slack at least 0 | met | r05 sign-off, 14c1707 |
-| tone update interval at 128 tones | 128 cycles | 128 | bench workload, d05c55c |
-| pair interval at decimation 16 | 16 cycles | 16 | bench workload, d05c55c |
-| starting utilization | 53% | 53% at the floorplan, 59.0% routed | r05, 14c1707 |
-| outline | 1.6 to 1 | 1.60 (core 2422.08 x 1515.78 um) | r05, 14c1707 |
-| clk_core insertion delay | at most 3.0 ns | 2.654 ns | r05 own check, 14c1707 |
-| port-register skew, clk_core | at most 0.5 ns | 0.531 ns (miss) | r05 sign-off, 14c1707 |
-| idle to full-load standard-cell power | at most 15% | 22.4% (miss) | r05 own check, 14c1707 |
-| static IR drop per rail | at most 3% | 0.08% | r05 sign-off, 14c1707 |
-| DC current density | technology LEF | worst element at 20% | r05 own check, 14c1707 |
-| LVS | clean, no waiver | clean | r05 sign-off, 14c1707 |
-| DRC | clean, no waiver | clean | r05 sign-off, 14c1707 |
-| equivalence, final netlist to synthesis and RTL | proved | proved | r05 sign-off, 14c1707 |
-| antennas | none | 0 | r05 sign-off, 14c1707 |
-| cells | about 31,000 (62,000 ceiling) | 48,143 without buffers and ties | r02, 6939507 |
+| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | -0.631 ns, 8 endpoints (miss) | r08 sign-off, a36561c |
+| hold, slow and fast, both modes | slack at least 0 | -0.171 ns slow, -0.118 ns fast (miss) | r08 sign-off, a36561c |
+| shift mode setup at 40 ns | slack at least 0 | met | r08 sign-off, a36561c |
+| tone update interval at 128 tones | 128 cycles | 128 | r08 sign-off bench, a36561c |
+| pair interval at decimation 16 | 16 cycles | 16 | r08 sign-off bench, a36561c |
+| starting utilization | 53% | 53% at the floorplan, 59% routed | r08, a36561c |
+| outline | 1.6 to 1 | 1.60 (core 2424.48 x 1515.78 um, die 2444.64 x 1538.46 um) | r08, a36561c |
+| clk_core insertion delay | at most 3.0 ns | 2.682 ns | r08 own check, a36561c |
+| port-register skew, clk_core | at most 0.5 ns | 0.675 ns on the slot register (miss) | r08 sign-off, a36561c |
+| clock-pin slew, typical | at most 150 ps | 257 ps on 2 pins (miss) | r08 sign-off, a36561c |
+| idle to full-load standard-cell power | at most 15% | 13.5% (5.92 over 43.66 mW) | r08 own check, a36561c |
+| static IR drop per rail | at most 3% | pass | r08 sign-off, a36561c |
+| DC current density | technology LEF | worst element at 23% | r08 own check, a36561c |
+| LVS | clean, no waiver | clean | r08 sign-off, a36561c |
+| DRC | clean, no waiver | clean on r05; r08 in the record | r05 sign-off, 14c1707 |
+| equivalence, final netlist to synthesis and RTL | proved | proved | r08 sign-off, a36561c |
+| antennas | none | 0 | r08 sign-off, a36561c |
+| cells | about 31,000 (62,000 ceiling) | 48,545 without buffers and ties | r08 synthesis, a36561c |
 
 ## Status
 
