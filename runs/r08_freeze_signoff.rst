@@ -66,3 +66,45 @@ tree database).
 Own checks on the same database: ``scan-sim`` passes (chains of 1,478 or 1,479 and 131),
 ``reset-xcheck`` passes on the synthesized and the final netlist (every chain now ends on a
 flip-flop with a reset), ``insertion-delay`` passes at 2.682 ns.
+
+Post-route ECO
+--------------
+
+``make eco`` with ``ECO_BASE`` at the r08 results and sign-off's slow and fast SPEFs of r08,
+6 threads, into the ``eco`` variant. The session read the same slack as sign-off (setup -0.631
+ns, hold -0.179 / -0.125 ns). It rebuffered 23 clock nets with far loads, and the repair reached
+setup +0.156 ns and hold +0.131 / +0.050 ns on its own view. 113 cells were added and 8 moved or
+resized, 251 nets were rerouted, with 0 router violations after one antenna round (34.0 min).
+
+Sign-off on the ECO database (``--only corners,parasitics,slack,clocks,electrical``,
+``build/signoff/eco_timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08
+     - r08 with its ECO
+   * - setup WNS, func, slow
+     - -0.631 ns, 8 endpoints
+     - -0.078 ns, 2 endpoints
+   * - hold WNS, slow / fast
+     - -0.171 / -0.118 ns
+     - -0.054 / -0.074 ns (22 endpoints at fast)
+   * - port-register skew, ``clk_core``
+     - 0.675 ns
+     - 0.559 ns
+   * - clock-pin slew, typical
+     - 257 ps on 2 pins
+     - met
+   * - capacitance misses
+     - 1 (316 fF)
+     - 1 (316 fF)
+
+The new hold misses run from the correlator's popped pair into PAIR_MONITOR, whose clocks moved
+with the rebuffered clock nets after the hold repair had judged them. The capacitance miss on
+``_129284_`` was not repaired by ``repair_design`` in either round, and its cause was not read.
+
+Not run on the ECO database: the logic, layout and deck groups (equivalence, gate simulation,
+DRC, LVS, power, IR drop) and the own checks. The DRC deck on r08 had not ended when these
+results were written.

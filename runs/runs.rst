@@ -90,8 +90,8 @@ not produce the figure.
      - ``r07_lock_flags_route.rst``
    * - r08
      - a36561c
-     - GDS, full sign-off
-     - -0.631 (sign-off)
+     - GDS, full sign-off, ECO
+     - -0.631 (sign-off), -0.078 after the ECO
      - -1.91
      - -0.171 slow, -0.118 fast
      - 0

@@ -19,21 +19,21 @@ Figures come from the runs in `runs/`, each named with its commit. Run r08 is th
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | -0.631 ns, 8 endpoints (miss) | r08 sign-off, a36561c |
-| hold, slow and fast, both modes | slack at least 0 | -0.171 ns slow, -0.118 ns fast (miss) | r08 sign-off, a36561c |
+| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | -0.631 ns, 8 endpoints; -0.078 ns, 2 endpoints after the ECO (miss) | r08 sign-off and ECO sign-off timing, a36561c |
+| hold, slow and fast, both modes | slack at least 0 | -0.171 ns slow, -0.118 ns fast; -0.054 and -0.074 ns after the ECO (miss) | r08 sign-off and ECO sign-off timing, a36561c |
 | shift mode setup at 40 ns | slack at least 0 | met | r08 sign-off, a36561c |
 | tone update interval at 128 tones | 128 cycles | 128 | r08 sign-off bench, a36561c |
 | pair interval at decimation 16 | 16 cycles | 16 | r08 sign-off bench, a36561c |
 | starting utilization | 53% | 53% at the floorplan, 59% routed | r08, a36561c |
 | outline | 1.6 to 1 | 1.60 (core 2424.48 x 1515.78 um, die 2444.64 x 1538.46 um) | r08, a36561c |
 | clk_core insertion delay | at most 3.0 ns | 2.682 ns | r08 own check, a36561c |
-| port-register skew, clk_core | at most 0.5 ns | 0.675 ns on the slot register (miss) | r08 sign-off, a36561c |
-| clock-pin slew, typical | at most 150 ps | 257 ps on 2 pins (miss) | r08 sign-off, a36561c |
+| port-register skew, clk_core | at most 0.5 ns | 0.675 ns on the slot register; 0.559 ns after the ECO (miss) | r08 sign-off and ECO sign-off timing, a36561c |
+| clock-pin slew, typical | at most 150 ps | 257 ps on 2 pins; met after the ECO | r08 sign-off and ECO sign-off timing, a36561c |
 | idle to full-load standard-cell power | at most 15% | 13.5% (5.92 over 43.66 mW) | r08 own check, a36561c |
 | static IR drop per rail | at most 3% | pass | r08 sign-off, a36561c |
 | DC current density | technology LEF | worst element at 23% | r08 own check, a36561c |
 | LVS | clean, no waiver | clean | r08 sign-off, a36561c |
-| DRC | clean, no waiver | clean on r05; r08 in the record | r05 sign-off, 14c1707 |
+| DRC | clean, no waiver | clean on r05; not finished on r08 | r05 sign-off, 14c1707 |
 | equivalence, final netlist to synthesis and RTL | proved | proved | r08 sign-off, a36561c |
 | antennas | none | 0 | r08 sign-off, a36561c |
 | cells | about 31,000 (62,000 ceiling) | 48,545 without buffers and ties | r08 synthesis, a36561c |
