@@ -108,3 +108,9 @@ with the rebuffered clock nets after the hold repair had judged them. The capaci
 Not run on the ECO database: the logic, layout and deck groups (equivalence, gate simulation,
 DRC, LVS, power, IR drop) and the own checks. The DRC deck on r08 had not ended when these
 results were written.
+
+Hand-off views
+--------------
+
+``make views`` on the ECO database wrote GDS, LEF, the three Liberty models, both netlists, the
+SPEF files, both SDC files and the pin order in 2 min 2 s; ``check_views.py`` passed 47 of 47.
