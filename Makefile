@@ -63,7 +63,7 @@ signoff: gds sky130-synth
 		--out $(BASE_PARASITICS) -j $(THREADS)
 	$(MAKE) eco ECO_SPEF_SLOW=$(CURDIR)/$(BASE_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 		ECO_SPEF_FAST=$(CURDIR)/$(BASE_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pn_tracker -j $(THREADS); \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pn_tracker -j $(THREADS); \
 	status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -56,6 +56,10 @@ results, 8 cores (``build/signoff/r08``).
        clock-pin slew 257 ps at typical on 2 pins
    * - ``electrical``
      - one pin over its capacitance limit (316 fF against 300 fF)
+   * - ``drc``, ``lvs``
+     - pass (2,916 s and 1,074 s)
+   * - ``record``
+     - error: ``runs/signoff.csv`` has no row, since the run was made without ``--record``
 
 The slot register is a port register because ``chan_frame`` loads it through a multiplexer. The
 tree's port-register delay walked from the ports through buffers only, so the slot register
@@ -106,8 +110,7 @@ with the rebuffered clock nets after the hold repair had judged them. The capaci
 ``_129284_`` was not repaired by ``repair_design`` in either round, and its cause was not read.
 
 Not run on the ECO database: the logic, layout and deck groups (equivalence, gate simulation,
-DRC, LVS, power, IR drop) and the own checks. The DRC deck on r08 had not ended when these
-results were written.
+DRC, LVS, power, IR drop) and the own checks.
 
 Hand-off views
 --------------

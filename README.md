@@ -33,7 +33,7 @@ Figures come from the runs in `runs/`, each named with its commit. Run r08 is th
 | static IR drop per rail | at most 3% | pass | r08 sign-off, a36561c |
 | DC current density | technology LEF | worst element at 23% | r08 own check, a36561c |
 | LVS | clean, no waiver | clean | r08 sign-off, a36561c |
-| DRC | clean, no waiver | clean on r05; not finished on r08 | r05 sign-off, 14c1707 |
+| DRC | clean, no waiver | clean (sign-off deck, 2,916 s) | r08 sign-off, a36561c |
 | equivalence, final netlist to synthesis and RTL | proved | proved | r08 sign-off, a36561c |
 | antennas | none | 0 | r08 sign-off, a36561c |
 | cells | about 31,000 (62,000 ceiling) | 48,545 without buffers and ties | r08 synthesis, a36561c |
