@@ -52,13 +52,15 @@ Closed:
 - constraints for `func` and `shift`, sign-off configuration, sky130 reference synthesis and the
   port table (`doc/port_table.rst`);
 - flow to GDS on the designed floorplan: scan flip-flops and eight stitched chains, each ending on
-  a flip-flop with a reset, clock tree with the SRAMs clocked ahead of their registers and the
-  port registers within 0.3 ns of the mean arrival, routing with no DRC from the router, fill;
+  a flip-flop with a reset, clock tree with the SRAMs clocked ahead of their registers and early
+  port registers delayed toward the mean arrival, routing with no DRC from the router, fill;
 - post-route ECO on sign-off's own extraction (`make eco`), and the hand-off views (`make views`).
 
 Open:
-- setup and hold on the routed layout, clock-pin slew at the typical corner and the remaining
-  slew and capacitance misses (figures in the table and in `signoff/pending`);
+- setup, hold, port-register skew (the slot register) and one capacitance miss on the routed
+  layout and its ECO (figures in the table and in `signoff/pending`);
+- a sign-off run of `make signoff` itself, with `--record`: r08 was run by hand as flow variant
+  `r08` with the same scripts, and its ECO database has been through the timing groups only;
 - the planned size: the design is about 48,500 cells against the requirements' 31,000, because
   the combinational logic is about twice the estimate (specification, Size);
 - the outline in the locked limits, which follows the freeze through an issue.
