@@ -276,8 +276,11 @@ Where requests meet
    * - case
      - outcome
    * - GAIN write to tone k while the loop reads tone k's gains
-     - The update uses the gains stored at the end of its state read cycle (C - 2). A write that
-       lands later is used from the tone's next update.
+     - The update of tone k uses a write whose landing cycle is C - 4 or earlier, two cycles or
+       more ahead of its state read cycle (C - 2). A write landing in C - 3 or later, the state
+       read cycle and C - 1 included, is used from the tone's next update. Cycles are counted
+       from the tone's sample (specification, pipeline). The landing cycle of a write is the
+       ``clk_core`` cycle in which a read requested at the same time would sample its register.
    * - accumulator read while the correlator updates the same word
      - The read returns the lag as it was before the pair or after it, never a mix of the two.
        Which one is free.

@@ -189,16 +189,19 @@ def gains():
     start(scenario, range(128), decimation=0x0004)
 
     # Cycle 9 is the last that the update of frame F uses (C - 4 with S = 12),
-    # cycle 10 is left open and cycle 11 is the state read itself. Every word of
-    # the gain table gets a write in cycle 9, and six get one elsewhere as well.
-    # DUMP_SHIFT 0 keeps every LSB of the sums, so that each write shows in the
-    # lags of its tone.
+    # and cycle 11 is the state read itself. Every word of the gain table gets
+    # a write in cycle 9 and another in cycle 10, and six get one elsewhere as
+    # well. DUMP_SHIFT 0 keeps every LSB of the sums, so that each write shows
+    # in the lags of its tone.
     landings = [((number * 37) % 128, 9) for number in range(128)]
     for place, (tone, cycle) in enumerate([(5, 0), (44, 8), (87, 11), (100, 12), (121, 20), (63, 24)]):
         landings.insert(20 * place + 10, (tone, cycle))
+    landings += [((number * 53 + 17) % 128, 10) for number in range(128)]
+
+    # Each kind of landing writes its own value, so that no write repeats the word it replaces
+    steps = {9: 2, 10: 3}
     for number, (tone, cycle) in enumerate(landings):
-        step = 2 if cycle == 9 else 1
-        scenario.gain(4 + 3 * number, tone, cycle, gain(tone) + step * 0x04002000)
+        scenario.gain(4 + 3 * number, tone, cycle, gain(tone) + steps.get(cycle, 1) * 0x04002000)
     scenario.end = 4 + 3 * len(landings) + 40
     return scenario
 

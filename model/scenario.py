@@ -267,15 +267,11 @@ def check_gains(scenario, lengths):
 
 def gain_applies(cycle, stages, late=0):
     """Whether a GAIN write landing in cycle CYCLE of its tone's sample is used
-    by that update. The update takes the gains stored at the end of its state
-    read cycle C - 2, so a write landing in C - 4 or earlier is used and one
-    landing in C - 2 or later is not. A write landing in C - 3 is left open:
-    the RTL stores a GAIN word one cycle after the bridge performs the write."""
+    by that update. A write landing in C - 4 or earlier is used, and one
+    landing in C - 3 or later, the state read cycle C - 2 included, is used
+    from the tone's next update."""
     read_cycle = stages - 1
-    cycle += late
-    if late == 0 and cycle == read_cycle - 1:
-        raise TimingError(f"a GAIN write landing in cycle {cycle} (C - 3) is left open")
-    return cycle <= read_cycle - 2
+    return cycle + late <= read_cycle - 2
 
 
 def run(scenario, stages=core.CORDIC_STAGES, trace=False, gain_late=0):

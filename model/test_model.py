@@ -410,16 +410,27 @@ def test_gain_write_one_cycle_late_is_seen():
     assert lags_changed(scenario, 1) == gain_tones(scenario, 9) == set(range(128))
 
 
+def test_gain_write_one_cycle_early_is_seen():
+    scenario = generate_cases.gains()
+    assert lags_changed(scenario, -1) == gain_tones(scenario, 10) == set(range(128))
+
+
 def test_gain_write_in_the_state_read_cycle_is_seen():
     scenario = generate_cases.gains()
+    scenario.gains = {frame: items for frame, items in scenario.gains.items() if items[0][1] != 10}
     assert lags_changed(scenario, -2) == gain_tones(scenario, 11) == {87}
 
 
-def test_gain_landing_in_c_minus_3_is_refused():
-    scenario = small_run(range(32), end=60)
-    scenario.gain(20, 5, core.CORDIC_STAGES - 2, 0x01000100)
-    with pytest.raises(TimingError, match="left open"):
-        run(scenario)
+def test_gain_landing_in_c_minus_3_waits_for_the_next_update():
+    results = {}
+    for cycle in (9, 10, 24):
+        scenario = generate_cases.gains()
+        frame = max(scenario.gains)
+        (tone, landing, data), = scenario.gains[frame]
+        assert landing == 10
+        scenario.gains[frame] = [(tone, cycle, data)]
+        results[cycle] = run(scenario).expected
+    assert results[10] == results[24] != results[9]
 
 
 def test_gain_lines_need_an_unbroken_count():

@@ -2500,7 +2500,8 @@ module pn_tracker_tb;
     end
     case (test_name)
       "d4096":    watchdog_us = 4000.0;
-      "workload", "n32", "changes", "overflow", "odd", "gains": watchdog_us = 1500.0;
+      "gains":    watchdog_us = 2000.0;
+      "workload", "n32", "changes", "overflow", "odd": watchdog_us = 1500.0;
       default:    watchdog_us = 1000.0;
     endcase
 
