@@ -80,7 +80,11 @@ Constraints
 
 ``flow/constraints/pn_tracker_func.sdc`` and ``flow/constraints/pn_tracker_shift.sdc`` are the
 block's constraints for the two modes. In ``shift`` both clocks run at 25 MHz with ``scan_en``
-and ``test_mode`` high. Every exception in them has its reason written above it.
+and ``test_mode`` high. Every exception in them has its reason written above it. These files
+place the port budgets through the sign-off tool's helper, which finds the register nearest the
+mean clock arrival at every corner and names its clock pin as the budgets' reference pin. The
+top does not need that helper, because the hand-off SDCs carry the same budgets as numbers (see
+Hand-off views).
 
 Power
 -----
@@ -185,7 +189,7 @@ from ``make views`` on that variant.
        ``fast_1p32V_m40C``
      - yes
    * - ``pn_tracker.v``
-     - final netlist without physical cells and without supply pins
+     - final netlist with the antenna diodes but without other physical cells and supply pins
      - no
    * - ``pn_tracker.pg.v``
      - final netlist with every cell (fill, decap, antenna diodes) and supply pins, for LVS
@@ -193,8 +197,8 @@ from ``make views`` on that variant.
    * - ``pn_tracker_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics at maximum, nominal and minimum capacitance
      - no
-   * - ``pn_tracker_func.sdc``, ``pn_tracker_shift.sdc``
-     - the block's constraints as signed off
+   * - ``pn_tracker_MODE_CORNER.sdc``
+     - constraints of one mode at one corner, with the port budgets as numbers
      - yes
    * - ``pn_tracker_pins.csv``
      - pin table
@@ -268,6 +272,73 @@ capacitance scaled by 1.12 and 0.88 and the resistance unchanged. The slow and f
 made the same way, with ``adjust_rc`` on every ground and coupling capacitance of one nominal
 extraction. The typical SPEF equals the flow's ``6_final.spef`` (663.5 pF of wire capacitance
 on r11's layout).
+
+``write_spef`` puts the time of writing into the ``*DATE`` line. We replace it with the Unix
+epoch in the tool's own format (``*DATE "00:00:00 Thursday January 01, 1970"``), so one database
+always gives the same SPEF bytes and the same sums in ``views.txt``. Two extractions of r11's
+database in a row gave identical files at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - SHA-256 of both extractions
+   * - ``pn_tracker_slow.spef``
+     - ``beaf000b433bd08628d8fc6083a67ef1feea8a854e8dfed259607ab061d80470``
+   * - ``pn_tracker_typ.spef``
+     - ``bc60c9c2afdcfb9a96a0c7209810b5cde2af70d4349a557be42d8798f7ad4a38``
+   * - ``pn_tracker_fast.spef``
+     - ``f3a97ec3be0e073d8d3a7c57c9260be8058c1a948c5684fe3dbc614510af4dc7``
+
+Apart from the ``*DATE`` line, these files are also byte for byte those of r11's own views.
+
+Constraints for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's SDCs count every port budget from a reference pin, the clock pin of the register
+nearest the mean clock arrival of the block's registers. That arrival depends on the corner, so
+the views carry one plain SDC for each mode and corner, ``pn_tracker_MODE_CORNER.sdc``. It holds
+the clocks, derates, case analysis, port drivers and loads and every exception, as in the flow's
+SDC, and the port budgets with the clock arrival at the reference register added to each as a
+number, and it sets the clocks propagated.
+
+The files source nothing and need no sign-off tool. ``flow/views/sdc_numeric.py`` writes
+them from the flow's SDC and from a session that reads the flow's SDC on the routed database as
+sign-off does (``flow/views/sdc_offsets.tcl``), and the arrivals are given in each file's
+comments with the run and the register they come from.
+
+The offset counts from the clock's rise edge at the block's clock port, with the clock's source
+latency at zero and the SDC's ``sg13g2_buf_4`` driving the port. The late arrival is added to
+``-max`` input delays and taken from ``-max`` output delays, and the early arrival likewise for
+``-min``. An input with a 3.3 ns budget at the slow corner, for example, must be stable
+3.3 + 2.156 ns after the clock edge at the block's ``clk_core`` pin. A top that places its own
+edges at the block's pins adds its own arrival at that pin to these figures. The offsets include
+the modelled driver's delay into the clock port, about 25 to 30 ps at the slow corner, which the
+top's real driver replaces.
+
+The offsets of r11's layout (ns, clock pin of the reference register in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` late, early
+     - ``clk_reg`` late, early
+   * - ``slow_1p08V_125C``
+     - 2.1557, 1.8963 (``u_loop_engine.channel_path[1].low_frequency[10]$_DFF_PN0_``)
+     - 0.6842, 0.6016 (``u_host_port.hold_write$_DFFE_PP_``)
+   * - ``typ_1p20V_25C``
+     - 1.3848, 1.2066 (``u_gain_table.storage[654]$_DFFE_PN0P_``)
+     - 0.4313, 0.3768 (``u_host_port.hold_wdata[2]$_DFFE_PP_``)
+   * - ``fast_1p32V_m40C``
+     - 0.9480, 0.8205 (``u_control_registers.pair_drop_count[3]$_DFFE_PN0P_``)
+     - 0.2886, 0.2507 (``u_host_port.hold_address[9]$_DFFE_PP_``)
+
+Both modes have the same clock tree and give the same offsets. They come from the views' own
+extraction and the kit's Liberty. Sign-off's own session, with its extraction and the flow's copy
+of the Liberty, picked another register for ``clk_reg`` at slow and ``clk_core`` at fast, in both modes, since several registers lie within a few picoseconds of the mean. At slow, its
+``clk_reg`` reference (``u_host_port.port_wdata[9]$_DFF_PN0_``) is reached 0.6756 ns after the
+edge, 8.6 ps before ours, so the budgets of the views and of sign-off can differ by that much.
 
 Pin table and scan definition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,6 +419,38 @@ gap that they would add for each mode and corner. ``make views-faults`` shows ea
 on a damaged copy: an abstract with a TopMetal2 obstruction, a model with one setup arc of
 ``chan_a_i[0]`` moved by 100 ps, and a database with chain 3 cut at its 100th flip-flop.
 
-The SDC files source the sign-off tool's ``sdc.tcl`` for the mean clock arrival at the port
-registers, so the top needs that tool installed to read them as they are. The ports themselves
-are described in the Port table document.
+``make check-sdc`` runs within ``make views`` and holds the hand-off SDCs to the flow's. For each
+mode and corner, two sessions read its SDC without the sign-off installation: the helper's folder is covered by an empty one in a mount namespace of the
+session's own, and the environment is cleared. OpenSTA (``sta``) reads the kit's Liberty,
+``pn_tracker.v`` and the corner's SPEF, and OpenROAD reads the same SDCs on the routed database.
+Both are compared with a session that reads the flow's SDC with the helper on the database, for
+every input and output, rise and fall, max and min:
+
+- From the views alone, the arrival at every input, the required time at every output and the
+  slack at every port must agree within 1 ps.
+- On the database, the arrival, required time and slack at every port must agree within 1 ps, so
+  the two SDCs differ in nothing but their form.
+- The SDCs may open no file outside the views, and the helper must be out of the session's
+  reach. A missing or incomplete figure file, an unparsed line or a port whose budget has no
+  figure fails the check.
+
+Release 1.0's ``pn_tracker.v`` left out the 179 antenna diodes whose pins the SPEF carries, which
+moved an input's slack from the views alone by up to 61.7 ps (``chan_frame``, 147.3 fF instead of
+151.7 fF at slow, on run r11's layout). The netlist now keeps the diodes, and the slack from the
+views alone agrees within 0.05 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (r11's layout, 176 ports in each of 6 cases)
+     - worst difference
+   * - input arrival, output required time and port slack, views alone
+     - 0.048 ps (``irq_lock``, func and shift, slow)
+   * - arrival, required time and slack, on the database
+     - 0.049 ps (``scan_out[2]`` slack, shift, slow)
+
+The differences that remain come from writing the offsets to 0.1 ps. ``make views-faults`` adds
+``source /opt/signoff/sdc.tcl`` to a copy of ``pn_tracker_func_slow_1p08V_125C.sdc``, and the
+check must fail on it.
+
+The ports themselves are described in the Port table document.

@@ -22,7 +22,7 @@ VIEWS_COMMITTED = views
 views_rc = $(firstword $(subst _, ,$(1)))
 
 VIEWS_LIBS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),pn_tracker_$(mode)_$(corner).lib))
-VIEWS_SMALL = pn_tracker.lef $(VIEWS_LIBS) pn_tracker_func.sdc pn_tracker_shift.sdc \
+VIEWS_SMALL = pn_tracker.lef $(VIEWS_LIBS) \
 	pn_tracker_pins.csv pn_tracker_scan.csv
 VIEWS_LARGE = pn_tracker.gds pn_tracker.v pn_tracker.pg.v \
 	pn_tracker_slow.spef pn_tracker_typ.spef pn_tracker_fast.spef
@@ -72,10 +72,15 @@ VIEWS_CAP_slow = 1.12
 VIEWS_CAP_typ = 1.0
 VIEWS_CAP_fast = 0.88
 
-$(VIEWS_DIR)/pn_tracker_%.spef: $(VIEWS_ODB) flow/views/extract.tcl | $(VIEWS_LOGS)
+# write_spef puts the time of writing into *DATE. It is replaced by the Unix
+# epoch, in the tool's own format, so that one database gives the same bytes.
+VIEWS_SPEF_DATE = 00:00:00 Thursday January 01, 1970
+
+$(VIEWS_DIR)/pn_tracker_%.spef: $(VIEWS_ODB) flow/views/extract.tcl flow/views/spef_date.py | $(VIEWS_LOGS)
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
 		VIEWS_CAP_FACTOR=$(VIEWS_CAP_$*) VIEWS_OUT=$@.new \
 		$(VIEWS_OPENROAD) flow/views/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract_$*.log
+	set -o pipefail; $(PYTHON) flow/views/spef_date.py --date "$(VIEWS_SPEF_DATE)" $@.new | tee -a $(VIEWS_LOGS)/extract_$*.log
 	mv $@.new $@
 
 # TIMING MODELS
@@ -151,10 +156,86 @@ check-liberty: $(filter-out --pair,$(VIEWS_PAIRS)) | $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_CHECK_LIBERTY) $(VIEWS_PAIRS) | tee $(VIEWS_LOGS)/check_liberty.log
 
 # CONSTRAINTS, PINS AND SCAN
-$(VIEWS_DIR)/pn_tracker_%.sdc: flow/constraints/pn_tracker_%.sdc flow/views/stamp.py | $(VIEWS_DIR)
-	cp $< $@.new
-	$(VIEWS_STAMP) --generator "a copy of $<" $@.new
-	mv $@.new $@
+# The flow's SDCs place the port budgets with the sign-off helper, which the
+# top does not have. The views carry one SDC for each mode and corner, with the
+# budgets as numbers. The clock arrivals come from a session that reads the flow's SDC on the routed
+# database as sign-off does. VIEWS_RUN names the sign-off run of the layout.
+VIEWS_RUN = r12
+VIEWS_HELPER = /opt/signoff/sdc.tcl
+VIEWS_CONSTRAINTS = $(VIEWS_DIR)/constraints
+VIEWS_BUDGETS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),pn_tracker_$(mode)_$(corner).sdc))
+VIEWS_SMALL += $(VIEWS_BUDGETS)
+
+$(VIEWS_CONSTRAINTS) $(VIEWS_CONSTRAINTS)/empty:
+	mkdir -p $@
+
+# A session without the sign-off installation. The helper's folder is covered
+# by an empty one in a mount namespace of the session's own, and the
+# environment is cleared, so that the SDCs can reach nothing outside the views.
+VIEWS_STA = $(shell command -v sta)
+VIEWS_OPENROAD_BINARY = $(shell command -v openroad)
+views_bare = unshare --mount sh -c 'mount --bind $(abspath $(VIEWS_CONSTRAINTS)/empty) $(dir $(VIEWS_HELPER)) && \
+	exec env -i PATH=/usr/bin:/bin PDK_ROOT=$(PDK_ROOT) VIEWS_HELPER=$(VIEWS_HELPER) $(1)'
+
+define views_sdc_rules
+$(VIEWS_CONSTRAINTS)/offsets_$(1)_$(2).tsv: $(VIEWS_ODB) flow/constraints/pn_tracker_$(1).sdc \
+		$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef flow/views/sdc_offsets.tcl flow/views/sdc_ports.tcl \
+		| $(VIEWS_CONSTRAINTS) $(VIEWS_LOGS)
+	set -o pipefail; VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) \
+		VIEWS_SPEF=$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
+		VIEWS_SDC=flow/constraints/pn_tracker_$(1).sdc VIEWS_OUT=$$@ \
+		$(VIEWS_OPENROAD) flow/views/sdc_offsets.tcl 2>&1 | tee $(VIEWS_LOGS)/sdc_offsets_$(1)_$(2).log
+
+$(VIEWS_CONSTRAINTS)/plain_$(1)_$(2).tsv: $(VIEWS_DIR)/pn_tracker_$(1)_$(2).sdc \
+		$(VIEWS_DIR)/pn_tracker.v $(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
+		flow/views/sdc_plain.tcl flow/views/sdc_ports.tcl | $(VIEWS_CONSTRAINTS)/empty $(VIEWS_LOGS)
+	set -o pipefail; $$(call views_bare,VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+		VIEWS_OUT=$$(abspath $$@) $(VIEWS_STA) -no_init -no_splash -exit $(abspath flow/views/sdc_plain.tcl)) \
+		2>&1 | tee $(VIEWS_LOGS)/sdc_plain_$(1)_$(2).log
+
+$(VIEWS_CONSTRAINTS)/database_$(1)_$(2).tsv: $(VIEWS_ODB) \
+		$(VIEWS_DIR)/pn_tracker_$(1)_$(2).sdc $(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
+		flow/views/sdc_plain.tcl flow/views/sdc_ports.tcl | $(VIEWS_CONSTRAINTS)/empty $(VIEWS_LOGS)
+	set -o pipefail; $$(call views_bare,VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+		VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_OUT=$$(abspath $$@) \
+		$(VIEWS_OPENROAD_BINARY) -threads $(VIEWS_THREADS) -exit -no_splash -no_init $(abspath flow/views/sdc_plain.tcl)) \
+		2>&1 | tee $(VIEWS_LOGS)/sdc_database_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(eval $(call views_sdc_rules,$(mode),$(corner)))))
+
+define views_sdc_mode
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pn_tracker_$(1)_$(corner).sdc) &: \
+		flow/constraints/pn_tracker_$(1).sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CONSTRAINTS)/offsets_$(1)_$(corner).tsv) \
+		flow/views/sdc_numeric.py flow/views/stamp.py | $(VIEWS_DIR)
+	$(PYTHON) flow/views/sdc_numeric.py --sdc flow/constraints/pn_tracker_$(1).sdc --helper $(VIEWS_HELPER) \
+		--layout "run $(VIEWS_RUN), layout variant $(VIEWS_SOURCE)" \
+		$(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_CONSTRAINTS)/offsets_$(1)_$(corner).tsv \
+			$(VIEWS_CONSTRAINTS)/offsets_$(1)_$(corner).tsv.sdc $(VIEWS_DIR)/pn_tracker_$(1)_$(corner).sdc.new)
+	$(VIEWS_STAMP) --generator "flow/views/sdc_numeric.py from flow/constraints/pn_tracker_$(1).sdc" \
+		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pn_tracker_$(1)_$(corner).sdc.new)
+	for file in $(foreach corner,$(VIEWS_CORNERS),pn_tracker_$(1)_$(corner)); do \
+		mv $(VIEWS_DIR)/$$$$file.sdc.new $(VIEWS_DIR)/$$$$file.sdc; done
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_mode,$(mode))))
+
+# SDC CHECK
+# Each mode's SDCs, read without the sign-off installation, against the flow's
+# SDC with the helper. The views alone must give the same arrival at every
+# input and required time at every output, within 1 ps, and the views' SDCs on
+# the database every arrival, required time and slack at the ports.
+VIEWS_SDC_CASES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	--case $(mode) $(corner) $(VIEWS_CONSTRAINTS)/offsets_$(mode)_$(corner).tsv \
+	$(VIEWS_CONSTRAINTS)/plain_$(mode)_$(corner).tsv $(VIEWS_CONSTRAINTS)/database_$(mode)_$(corner).tsv))
+VIEWS_CHECK_SDC = $(PYTHON) scripts/check_sdc_views.py --tolerance-ps 1
+
+.PHONY: check-sdc
+.NOTPARALLEL: check-sdc
+
+check-sdc: $(filter %.tsv,$(VIEWS_SDC_CASES)) | $(VIEWS_LOGS)
+	set -o pipefail; $(VIEWS_CHECK_SDC) --views $(VIEWS_DIR) $(VIEWS_SDC_CASES) | tee $(VIEWS_LOGS)/check_sdc.log
+
+views: check-sdc
 
 $(VIEWS_DIR)/pn_tracker_pins.csv: $(VIEWS_ODB) flow/views/pins.tcl | $(VIEWS_LOGS)
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$@.new \
@@ -195,6 +276,11 @@ views-commit: views
 # with a TopMetal2 obstruction.
 VIEWS_FAULTS = $(VIEWS_DIR)/faults
 
+# The SDC check must fail on a func SDC that sources the sign-off helper.
+VIEWS_SDC_FAULT = $(VIEWS_FAULTS)/sdc
+VIEWS_SDC_FAULT_FILES = pn_tracker.v pn_tracker_slow.spef
+views-faults: $(VIEWS_CONSTRAINTS)/offsets_func_slow_1p08V_125C.tsv | $(VIEWS_CONSTRAINTS)/empty
+
 views-faults: $(filter-out --pair,$(VIEWS_PAIRS)) $(VIEWS_DIR)/views.txt | $(VIEWS_LOGS)
 	rm -rf $(VIEWS_FAULTS)
 	mkdir -p $(VIEWS_FAULTS)/views
@@ -221,4 +307,20 @@ views-faults: $(filter-out --pair,$(VIEWS_PAIRS)) $(VIEWS_DIR)/views.txt | $(VIE
 		status=$$?; tail -4 $(VIEWS_FAULTS)/scan_chains.log; \
 		[ $$status -ne 0 ] && grep -q "FAIL chain 3" $(VIEWS_FAULTS)/scan_chains.log
 	rm -f $(VIEWS_FAULTS)/chain_cut.odb
+	mkdir -p $(VIEWS_SDC_FAULT)
+	for file in $(VIEWS_SDC_FAULT_FILES); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_SDC_FAULT)/; done
+	{ cat $(VIEWS_DIR)/pn_tracker_func_slow_1p08V_125C.sdc; echo "source $(VIEWS_HELPER)"; } \
+		> $(VIEWS_SDC_FAULT)/pn_tracker_func_slow_1p08V_125C.sdc
+	$(call views_bare,VIEWS_MODE=func VIEWS_CORNER=slow_1p08V_125C VIEWS_DIR=$(abspath $(VIEWS_SDC_FAULT)) \
+		VIEWS_OUT=$(abspath $(VIEWS_SDC_FAULT))/plain_func_slow_1p08V_125C.tsv \
+		$(VIEWS_STA) -no_init -no_splash -exit $(abspath flow/views/sdc_plain.tcl)) > $(VIEWS_SDC_FAULT)/sdc_plain.log 2>&1
+	$(call views_bare,VIEWS_MODE=func VIEWS_CORNER=slow_1p08V_125C VIEWS_DIR=$(abspath $(VIEWS_SDC_FAULT)) \
+		VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_OUT=$(abspath $(VIEWS_SDC_FAULT))/database_func_slow_1p08V_125C.tsv \
+		$(VIEWS_OPENROAD_BINARY) -threads $(VIEWS_THREADS) -exit -no_splash -no_init $(abspath flow/views/sdc_plain.tcl)) \
+		> $(VIEWS_SDC_FAULT)/sdc_database.log 2>&1
+	$(VIEWS_CHECK_SDC) --views $(VIEWS_SDC_FAULT) --case func slow_1p08V_125C \
+		$(VIEWS_CONSTRAINTS)/offsets_func_slow_1p08V_125C.tsv $(VIEWS_SDC_FAULT)/plain_func_slow_1p08V_125C.tsv \
+		$(VIEWS_SDC_FAULT)/database_func_slow_1p08V_125C.tsv > $(VIEWS_SDC_FAULT)/check_sdc.log; \
+		status=$$?; cat $(VIEWS_SDC_FAULT)/check_sdc.log; \
+		[ $$status -eq 1 ] && grep -q "^FAIL .*opened $(VIEWS_HELPER), outside the views" $(VIEWS_SDC_FAULT)/check_sdc.log
 	@echo "views-faults: every check failed on its damaged copy, as it must"

@@ -44,9 +44,9 @@ class Report:
 
 
 def small_views():
-    names = ["pn_tracker.lef", "pn_tracker_func.sdc", "pn_tracker_shift.sdc",
-             "pn_tracker_pins.csv", "pn_tracker_scan.csv"]
+    names = ["pn_tracker.lef", "pn_tracker_pins.csv", "pn_tracker_scan.csv"]
     names += [f"pn_tracker_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    names += [f"pn_tracker_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return names
 
 

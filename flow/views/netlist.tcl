@@ -1,12 +1,13 @@
 read_db $::env(VIEWS_ODB)
 
 # PHYSICAL CELLS
-# Fill, decap (CORE SPACER in this kit), well taps, end caps and antenna
-# diodes carry no logic.
+# Fill, decap (CORE SPACER in this kit), well taps and end caps carry no logic.
+# Antenna diodes stay in, because the SPEF carries their pins and their
+# capacitance counts in the top's timing.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|CORE_ANTENNACELL|ENDCAP.*)$} [$master getType]]} {
+    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP.*)$} [$master getType]]} {
       lappend physical [$master getName]
     }
   }
