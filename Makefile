@@ -78,5 +78,22 @@ signoff: gds sky130-synth
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# VIEWS REPEAT
+# A second build of the views from the same database must give every file with
+# the same bytes as the first.
+VIEWS_REPEAT_DIR = build/views/repeat
+
+.PHONY: views-repeat
+
+views-repeat: views
+	rm -rf $(VIEWS_REPEAT_DIR)
+	$(MAKE) views VIEWS_DIR=$(VIEWS_REPEAT_DIR)
+	first=$$(sed -n '/^file bytes sha256$$/,$$p' $(VIEWS_DIR)/views.txt); \
+	second=$$(sed -n '/^file bytes sha256$$/,$$p' $(VIEWS_REPEAT_DIR)/views.txt); \
+	if [ -z "$$first" ] || [ "$$first" != "$$second" ]; then \
+		diff <(echo "$$first") <(echo "$$second"); echo "views-repeat: FAIL, the two builds differ"; exit 1; \
+	fi; \
+	echo "views-repeat: PASS, $$(echo "$$first" | tail -n +2 | wc -l) files with equal sums in both builds"
+
 clean:
 	rm -rf build/*
