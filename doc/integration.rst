@@ -184,9 +184,9 @@ from ``make views`` on that variant.
    * - ``pn_tracker.lef``
      - abstract: pins on their placed layers, cover on Metal1 to TopMetal1
      - yes
-   * - ``pn_tracker_MODE_CORNER.lib``
-     - timing models for ``func`` and ``shift`` at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``
+   * - ``pn_tracker_MODE_CORNER.lib``, ``pn_tracker_MODE_CORNER_early.lib``
+     - late and early timing models for ``func`` and ``shift`` at ``slow_1p08V_125C``,
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
      - yes
    * - ``pn_tracker.v``
      - final netlist with the antenna diodes but without other physical cells and supply pins
@@ -230,38 +230,101 @@ and the supply pins are the 64 TopMetal1 straps.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by ``write_timing_model`` in an OpenROAD session that has only its own
-corner loaded, because with several corners loaded the fast model gets the slow clock-to-output
-and hides hold misses at the top. The session reads the routed database, the SPEF of its corner
-and a copy of the mode's SDC that the make target writes into ``build/views/VARIANT/model``:
+Each mode and corner has two Liberty models of the block. They carry the block's sign-off
+timing with its on-chip variation, that is the 5% early and late derates on cells and nets that
+the mode's SDC sets:
+
+- ``pn_tracker_MODE_CORNER.lib`` is the late model, for max analysis. Its clock-to-output
+  tables give the latest arrival.
+- ``pn_tracker_MODE_CORNER_early.lib`` is the early model, for min analysis. Its
+  clock-to-output tables give the earliest arrival.
+
+Both hold the same setup and hold arcs, which already contain the derated data and clock paths
+inside the block. A top reads the pair of each corner as the minimum and maximum library, for
+example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max views/pn_tracker_func_slow_1p08V_125C.lib
+   read_liberty -min views/pn_tracker_func_slow_1p08V_125C_early.lib
+
+or with ``define_scene -liberty_max ... -liberty_min ...``. A top that reads only the late model
+times hold against the latest clock-to-output, which is optimistic. We also tried one library
+with two clock-to-output arcs per output, the early one with ``min_delay_flag``. OpenSTA does
+not read that attribute and times both analyses with the first of the two arcs, so the pair of
+files is the form that works.
+
+The top must not derate the block's arcs a second time. Its own derates belong on its cells and
+nets, and the block instance gets 1.0, for example
+``set_timing_derate -early 1.0 -cell_delay [get_cells u_block]`` and the same with ``-late``.
+Setup and hold arcs are checks, which ``-cell_delay`` leaves alone.
+
+The tables span what the top's drivers and loads can give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - table index
+     - reason
+   * - setup and hold, over the data pin's slew (``constrained_pin_transition``)
+     - 0.0186, 0.0966, 0.174, 0.3294, 0.6408, 1.263 and 2.5074 ns
+     - the slew axis of the kit's cell delay tables. 2.5074 ns is the kit's
+       ``default_max_transition``, the largest slew that a kit cell may drive into a block input
+   * - clock to output of ``irq_lock``, ``reg_ack`` and ``reg_rdata``, over the load
+       (``total_output_net_capacitance``)
+     - 0.001 to 0.3 pF, seven points
+     - the load axis of the output's driver (``sg13g2_buf_1``), which ends at its
+       ``max_capacitance``
+   * - clock to output of ``scan_out``
+     - 0.001 to 0.6 pF, seven points
+     - the same for ``sg13g2_buf_2``
+
+The load of a clock-to-output table counts the pin's own capacitance, as OpenSTA does. The
+tables do not vary with the clock's slew, which stays at the signed-off slew of the clock port's
+``sg13g2_buf_4`` (58 ps on ``clk_core`` at the slow corner). The clock pins carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, scaled by the early and late derate.
+The top must time the block's clocks propagated, or the block's own insertion delay is taken off
+every arc.
+
+The models are made in an OpenROAD session of each mode and corner that has only its own corner
+loaded, because with several corners loaded the fast model gets the slow clock-to-output. The
+session reads the routed database, the SPEF of its corner and a copy of the mode's SDC that the
+make target writes into ``build/views/VARIANT/model``:
 
 - ``set_driving_cell`` is left out of the copy, because ``write_timing_model`` counts an
   input's driving cell into every arc, the clock pins' included, and the top adds its own
-  drivers.
+  drivers. Each input gets instead the slew that its ``sg13g2_buf_4`` gives at the pin in the
+  signed-off SDC, taken in a session of its own.
 - ``set_load`` is left out too. The tool sets the output loads aside while it writes, but the
   parasitics reduced with them stay in force, and the output tables then count the load twice.
-  The first models, of r10's base, had every clock-to-output arc 46 to 92 ps late for this
-  reason.
-- Each input gets instead the slew that its ``sg13g2_buf_4`` gives at the pin in the signed-off
-  SDC (for example 57 ps rising on ``clk_core`` at the slow corner), taken in a session of its
-  own.
+- ``write_timing_model`` sets the SDC's derates aside and writes scalar checks at the slews in
+  force. It therefore runs once with every data input at each slew of the table index, and once
+  at the signed-off slews for the clock-to-output tables and the other arcs.
+- The session then times each input's setup and hold at the signed-off slews, with and without
+  the derates, and each output's earliest and latest arrival with the derates, without load and
+  at each load of its table.
 
-The tool takes the latest arrival at every output. The fast models serve the hold checks at the
-top, so their clock-to-output tables are moved to the earliest arrival by the difference that
-the model's own session finds, which is 2 to 3% at the fast corner. The slow and typical models
-keep the latest arrival. The supplies, which the tool writes as plain inputs, become ``pg_pin``
-groups on a voltage map.
+``flow/views/liberty_tables.py`` builds the two models from these. Each setup and hold table
+is moved by the derates' effect at the signed-off slew, and its change along the slew is scaled
+by 1.05 (setup) or 0.95 (hold), since that change is delay of the input's data path. Each
+clock-to-output table is moved to the derated arrival at each of its loads. The written table
+alone was 25 to 60 ps late at 0.3 pF on r11's layout (``func``, slow), because it takes the
+driver's lumped load and misses the shielding by the port net's resistance. With the move
+interpolated between no load and the greatest load only, the figures at 20 fF were still up to
+28 ps late at fast. The supplies,
+which the tool writes as plain inputs, become ``pg_pin`` groups on a voltage map.
 
-The top must take these points into account:
+The setup and hold arcs of ``rst_core_n`` and ``rst_reg_n`` are made the same way but are not
+compared by the check below, and neither are the models at the typical corner.
 
-- The models hold no on-chip variation, since the tool sets the SDC's derates aside. The top's
-  own derates scale the clock-to-output arcs, but the setup and hold arcs are scalar checks that
-  hold the block's 2.6 ns clock insertion delay. Sign-off's 5% derates would make them up to
-  179 ps (slow) and 75 ps (fast) more pessimistic, and the top should keep that margin.
-- Setup and hold arcs are scalars at the signed-off input slews, and clock-to-output tables
-  vary with the load only. The table's load counts the pin's own capacitance, as OpenSTA does.
-- The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The top must
-  time the block's clocks propagated, or the block's own insertion delay is taken off every arc.
+``make liberty-top`` shows a top reading the models as described. A plain ``sta`` session reads
+the kit's cell library and the ``func`` model pair of the corner, links a top with one instance
+of the block, sets the top's own 5% derates and 1.0 on the instance, and times the setup and hold
+of ``chan_a_i[0]`` and the clock-to-output of ``irq_lock`` at every slew and load of the
+reference below. On r11's layout the top's figures agree with the block's derated timing within
+0.8 ps at slow and 0.4 ps at fast, the earliest clock-to-output coming from the early model
+(28 figures at each corner). The target reports the figures and sets no limit of its own.
 
 Parasitics
 ~~~~~~~~~~
@@ -396,28 +459,68 @@ order of the clock-to-output arcs, the generator line of each committed view and
 sums.
 
 ``make check-liberty`` holds the ``func`` and ``shift`` models at the slow and fast corners to
-the block's own timing on its boundary. For each corner and mode an OpenROAD session reads the
-routed database with that corner's SPEF, the mode's SDC without its driving cells and the
-signed-off input slews, and finds the setup and hold of the ``chan_*``, ``reg_*`` and
-``scan_in`` inputs and the clock-to-output of ``irq_lock``, ``reg_ack``, ``reg_rdata``
-and ``scan_out`` at a 20 fF load, as ``write_timing_model`` defines them (latest arrival at slow,
-earliest at fast). The model's figure is read from its tables at the same slew and load. A
-figure passes within 10 ps or 1%, whichever is larger:
+the block's own derated timing on its boundary. The reference comes from an OpenROAD session of
+its own (``flow/views/boundary_timing.tcl``) for each mode and corner, which does not use the
+models or their figures. It reads the routed database with that corner's SPEF and the mode's SDC
+without its driving cells, loads and port delays, so the derates, case analysis and exceptions
+are those of sign-off. Every boundary port is then timed from or to its clock's rising edge at
+the port, with no delay outside and no clock uncertainty, and each figure follows from the slack
+of the check that the top will time:
 
-- A correct model agrees within 1 ps, since both sides come from the same extraction, slews and
-  corner, and only table interpolation and rounding differ.
-- The faults that the check must find are larger. The output loads counted twice gave 46 to
-  92 ps and the latest arrival in a fast model 12 to 46 ps. A trial ``func`` model at the slow
-  corner with the SDC's driving cells left in had 443 of 548 figures out, up to 90 ps on the
-  setup of ``chan_frame`` and 75 ps on the clock-to-output of ``reg_rdata``. A model of the wrong
-  corner is off by half (``irq_lock`` leaves 2.96 ns after the clock at slow, 1.28 ns at fast).
-- The 1% part widens the limit on the long arcs only, to 37 ps on the longest (``scan_out[5]``,
-  3.68 ns at slow), which stays below that arc's 5% derate.
+.. list-table::
+   :header-rows: 1
 
-Sign-off's derates are not in the comparison, because the models hold none. The check prints the
-gap that they would add for each mode and corner. ``make views-faults`` shows each check failing
-on a damaged copy: an abstract with a TopMetal2 obstruction, a model with one setup arc of
-``chan_a_i[0]`` moved by 100 ps, and a database with chain 3 cut at its 100th flip-flop.
+   * - figure
+     - from
+     - points
+   * - setup of ``chan_*``, ``reg_*``, ``scan_in``
+     - period less the setup slack
+     - signed-off slew, 0.0186 and 2.5074 ns on the data pin
+   * - hold of the same inputs
+     - negative hold slack
+     - as for setup
+   * - latest clock to output of ``irq_lock``, ``reg_ack``, ``reg_rdata``, ``scan_out``
+     - period less the setup slack
+     - no load, 20 fF (signed off), 0.3 and 0.6 pF
+   * - earliest clock to output
+     - hold slack
+     - as for the latest
+
+Setup and hold are compared in both models, the latest clock to output in the late model and
+the earliest in the early one. The model's figure is read from its table at the same slew or
+load, the load counting the pin's own capacitance. A figure passes within 10 ps or 1%, whichever
+is larger. The check also fails when a setup or hold table is a scalar, when a compared table
+was not timed at its least and greatest index and at the signed-off point, or when a model arc
+on a boundary port has no reference figure. Loads beyond a table's greatest index (0.6 pF on a
+``sg13g2_buf_1`` output) are counted but not compared. No load stands for the least load index,
+since a load cannot fall below the pin's own capacitance.
+
+The tolerance follows from what a correct model and the faults give:
+
+- A correct model agrees within 4 ps on r11's layout (``func``, slow and fast). The setup and hold
+  tables are off by up to 3.6 ps where a signed-off slew falls between two slews of the index
+  (``chan_frame`` at 0.25 ns), and the clock-to-output tables by up to 5.6 ps at 20 fF, between
+  two loads of the index. At the table's own slews and loads the two sides agree within 1 ps.
+- The faults that the check must find are larger. A derate left out of one setup or hold arc
+  moves it by 14 to 66 ps at fast and 32 to 156 ps at slow (r11, ``func``), and out of a
+  clock-to-output arc by 50 ps or more at fast. The output loads counted twice gave 46 to 92 ps
+  in r10's first models, and a model of the wrong corner is off by half.
+- The 1% part widens the limit on the long arcs only, to 57 ps on the longest compared figure
+  (``scan_out[5]`` at 0.6 pF, 5.71 ns at slow), well below that arc's 5% derate.
+
+The margin is thin on the arcs with the smallest derate effect at fast. Leaving out their
+derates moves them by 14 ps, against the 10 ps limit.
+
+The setup and hold figures away from the signed-off slew come from ``write_timing_model`` and
+are independent of the reference. The clock-to-output tables, however, are derated arrivals that
+the model's own session times at each load of the table, so at the table's loads the check
+compares two timings of the same paths by the same tool, one read as an arrival and one as a
+slack. Only the figures at 20 fF fall between the table's loads.
+
+``make views-faults`` shows each check failing on a damaged copy: an abstract with a TopMetal2
+obstruction, a late model with one setup arc of ``chan_a_i[0]`` moved by 100 ps, a ``func``
+model pair at the fast corner built with the clock-to-output arc of ``irq_lock`` left without
+its derates, and a database with chain 3 cut at its 100th flip-flop.
 
 ``make check-sdc`` runs within ``make views`` and holds the hand-off SDCs to the flow's. For each
 mode and corner, two sessions read its SDC without the sign-off installation: the helper's folder is covered by an empty one in a mount namespace of the

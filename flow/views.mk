@@ -90,16 +90,37 @@ $(VIEWS_DIR)/pn_tracker_%.spef: $(VIEWS_ODB) flow/views/extract.tcl flow/views/s
 # and the load is counted again by the output tables. So the models are
 # written from a copy of each mode's SDC without set_driving_cell and
 # set_load, with the slews that the driving cells give at the pins in the
-# signed-off SDC. The boundary figures that check the models keep the loads.
-# Each corner is written in a session of its own, because with several
-# corners loaded the fast model gets the slow clock-to-output, which hides
-# hold misses at the top. The fast models' clock-to-output tables are moved
-# to the earliest arrival (timing_model.tcl, liberty_early.py).
+# signed-off SDC. Each corner is written in a session of its own, because
+# with several corners loaded the fast model gets the slow clock-to-output.
+#
+# The tool sets the SDC's derates aside and writes scalar checks, so it runs
+# once for each data slew of the check tables. The same session times every
+# arc with the derates (at the signed-off slews, and without load and at each
+# load of each output table), and liberty_tables.py moves the arcs to those
+# figures. Each corner has a late library (the plain name, read with
+# -max) and an early one (_early, read with -min), which differ only in their
+# clock-to-output tables.
+VIEWS_DATA_SLEWS = 0.0186 0.0966 0.174 0.3294 0.6408 1.263 2.5074
+# as the mode's SDC sets them on cells and nets
+VIEWS_DERATE_EARLY = 0.95
+VIEWS_DERATE_LATE = 1.05
+VIEWS_LIBS += $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),pn_tracker_$(mode)_$(corner)_early.lib))
+
 $(VIEWS_MODEL)/pn_tracker_%_model.sdc: flow/constraints/pn_tracker_%.sdc flow/views/model_sdc.py | $(VIEWS_MODEL)
 	$(PYTHON) flow/views/model_sdc.py --sdc $< --out $@ --without set_driving_cell set_load
 
 $(VIEWS_MODEL)/pn_tracker_%_boundary.sdc: flow/constraints/pn_tracker_%.sdc flow/views/model_sdc.py | $(VIEWS_MODEL)
-	$(PYTHON) flow/views/model_sdc.py --sdc $< --out $@ --without set_driving_cell
+	$(PYTHON) flow/views/model_sdc.py --sdc $< --out $@ \
+		--without set_driving_cell set_load set_input_delay set_output_delay
+
+# the written models and derate figures of a mode and corner, and the tables made from them
+views_written = $(VIEWS_MODEL)/written_$(1)_$(2)
+views_slew_models = $(foreach index,$(shell seq 0 $(words $(wordlist 2,99,$(VIEWS_DATA_SLEWS)))),\
+	$(call views_written,$(1),$(2)).lib.slew$(index))
+views_tables = $(PYTHON) flow/views/liberty_tables.py --written $(call views_written,$(1),$(2)).lib \
+	--slew-models $(call views_slew_models,$(1),$(2)) --slews $(VIEWS_DATA_SLEWS) \
+	--derates $(call views_written,$(1),$(2)).lib.derates \
+	--early-derate $(VIEWS_DERATE_EARLY) --late-derate $(VIEWS_DERATE_LATE) --library pn_tracker_$(1)_$(2)
 
 define views_model_rules
 $(VIEWS_MODEL)/slews_$(1)_$(2).tcl: $(VIEWS_ODB) flow/constraints/pn_tracker_$(1).sdc \
@@ -109,20 +130,27 @@ $(VIEWS_MODEL)/slews_$(1)_$(2).tcl: $(VIEWS_ODB) flow/constraints/pn_tracker_$(1
 		VIEWS_SDC=flow/constraints/pn_tracker_$(1).sdc VIEWS_OUT=$$@ \
 		$(VIEWS_OPENROAD) flow/views/port_slews.tcl 2>&1 | tee $(VIEWS_LOGS)/port_slews_$(1)_$(2).log
 
-$(VIEWS_DIR)/pn_tracker_$(1)_$(2).lib: $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(1)_model.sdc \
+$(call views_written,$(1),$(2)).lib: $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(1)_model.sdc \
 		$(VIEWS_MODEL)/slews_$(1)_$(2).tcl $(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
-		flow/views/timing_model.tcl flow/views/liberty_supplies.py flow/views/liberty_early.py | $(VIEWS_LOGS)
+		flow/views/timing_model.tcl | $(VIEWS_LOGS)
 	set -o pipefail; VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) \
 		VIEWS_SPEF=$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
 		VIEWS_SDC=$(VIEWS_MODEL)/pn_tracker_$(1)_model.sdc VIEWS_SLEWS=$(VIEWS_MODEL)/slews_$(1)_$(2).tcl \
-		VIEWS_EARLY=$(if $(filter fast,$(call views_rc,$(2))),1,0) \
-		VIEWS_OUT=$$@.new $(VIEWS_OPENROAD) flow/views/timing_model.tcl 2>&1 \
-		| tee $(VIEWS_LOGS)/timing_model_$(1)_$(2).log
-	$(if $(filter fast,$(call views_rc,$(2))),mv $$@.new.early $(VIEWS_MODEL)/early_$(1)_$(2).csv && \
-		$(PYTHON) flow/views/liberty_early.py --lib $$@.new --shifts $(VIEWS_MODEL)/early_$(1)_$(2).csv)
-	$(PYTHON) flow/views/liberty_supplies.py --lib $$@.new --power VDD --ground VSS
-	$(VIEWS_STAMP) --generator flow/views/timing_model.tcl $$@.new
-	mv $$@.new $$@
+		VIEWS_DATA_SLEWS="$(VIEWS_DATA_SLEWS)" VIEWS_OUT=$$@ \
+		$(VIEWS_OPENROAD) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_model_$(1)_$(2).log
+
+$(VIEWS_DIR)/pn_tracker_$(1)_$(2).lib $(VIEWS_DIR)/pn_tracker_$(1)_$(2)_early.lib &: \
+		$(call views_written,$(1),$(2)).lib flow/views/liberty_tables.py flow/views/liberty_supplies.py | $(VIEWS_LOGS)
+	set -o pipefail; $(call views_tables,$(1),$(2)) --late $(VIEWS_DIR)/pn_tracker_$(1)_$(2).lib.new \
+		--early $(VIEWS_DIR)/pn_tracker_$(1)_$(2)_early.lib.new | tee $(VIEWS_LOGS)/liberty_tables_$(1)_$(2).log
+	for bound in "" _early; do \
+		$(PYTHON) flow/views/liberty_supplies.py --lib $(VIEWS_DIR)/pn_tracker_$(1)_$(2)$$$$bound.lib.new \
+			--power VDD --ground VSS && \
+		$(VIEWS_STAMP) --generator "flow/views/timing_model.tcl, flow/views/liberty_tables.py" \
+			$(VIEWS_DIR)/pn_tracker_$(1)_$(2)$$$$bound.lib.new && \
+		mv $(VIEWS_DIR)/pn_tracker_$(1)_$(2)$$$$bound.lib.new $(VIEWS_DIR)/pn_tracker_$(1)_$(2)$$$$bound.lib \
+		|| exit 1; \
+	done
 
 $(VIEWS_MODEL)/boundary_$(1)_$(2).csv: $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(1)_boundary.sdc \
 		$(VIEWS_MODEL)/slews_$(1)_$(2).tcl $(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
@@ -131,6 +159,8 @@ $(VIEWS_MODEL)/boundary_$(1)_$(2).csv: $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(
 		VIEWS_SPEF=$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
 		VIEWS_SDC=$(VIEWS_MODEL)/pn_tracker_$(1)_boundary.sdc VIEWS_SLEWS=$(VIEWS_MODEL)/slews_$(1)_$(2).tcl \
 		VIEWS_INPUTS="$$(VIEWS_BOUNDARY_INPUTS)" VIEWS_OUTPUTS="$$(VIEWS_BOUNDARY_OUTPUTS)" \
+		VIEWS_DATA_SLEWS="$$(VIEWS_BOUNDARY_SLEWS)" VIEWS_LOADS="$$(VIEWS_BOUNDARY_LOADS)" \
+		VIEWS_SIGNOFF_LOAD=$$(VIEWS_SIGNOFF_LOAD) \
 		VIEWS_OUT=$$@ $(VIEWS_OPENROAD) flow/views/boundary_timing.tcl 2>&1 \
 		| tee $(VIEWS_LOGS)/boundary_$(1)_$(2).log
 endef
@@ -138,22 +168,44 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(eval $(call views_model_rules,$(mode),$(corner)))))
 
 # LIBERTY CHECK
-# The models against the boundary timing of the routed database, in a session
-# of its own for each mode at the slow and fast corners. A figure passes within
-# 10 ps or 1%, whichever is larger (derivation in the integration notes).
+# Each model against the derated timing of the routed database, in a session
+# of its own for each mode at the slow and fast corners. The inputs are timed
+# at the least and greatest data slew of the tables and at the signed-off
+# slews, the outputs with no load, the signed-off 20 fF and the greatest load
+# of each driver's table (0.3 pF on sg13g2_buf_1, 0.6 pF on sg13g2_buf_2). A
+# figure passes within 10 ps or 1%, whichever is larger (derivation in the
+# integration notes).
 VIEWS_CORE_CHAINS = 0 1 2 3 4 5 6
 VIEWS_BOUNDARY_INPUTS = chan_* clk_core reg_req clk_reg reg_write clk_reg reg_addr* clk_reg reg_wdata* clk_reg \
 	$(foreach chain,$(VIEWS_CORE_CHAINS),scan_in[$(chain)] clk_core) scan_in[7] clk_reg
 VIEWS_BOUNDARY_OUTPUTS = irq_lock clk_core reg_ack clk_reg reg_rdata* clk_reg \
 	$(foreach chain,$(VIEWS_CORE_CHAINS),scan_out[$(chain)] clk_core) scan_out[7] clk_reg
+VIEWS_BOUNDARY_SLEWS = $(firstword $(VIEWS_DATA_SLEWS)) $(lastword $(VIEWS_DATA_SLEWS))
+VIEWS_BOUNDARY_LOADS = 0 0.020 0.3 0.6
+# as the mode's SDC sets it
+VIEWS_SIGNOFF_LOAD = 0.020
 VIEWS_CHECKED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
-VIEWS_PAIRS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECKED_CORNERS),\
-	--pair $(VIEWS_DIR)/pn_tracker_$(mode)_$(corner).lib $(VIEWS_MODEL)/boundary_$(mode)_$(corner).csv))
+VIEWS_SETS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECKED_CORNERS),\
+	--set $(VIEWS_DIR)/pn_tracker_$(mode)_$(corner).lib $(VIEWS_DIR)/pn_tracker_$(mode)_$(corner)_early.lib \
+	$(VIEWS_MODEL)/boundary_$(mode)_$(corner).csv))
 VIEWS_CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --tolerance-ps 10 --tolerance-pct 1 \
 	--inputs "$(VIEWS_BOUNDARY_INPUTS)" --outputs "$(VIEWS_BOUNDARY_OUTPUTS)"
 
-check-liberty: $(filter-out --pair,$(VIEWS_PAIRS)) | $(VIEWS_LOGS)
-	set -o pipefail; $(VIEWS_CHECK_LIBERTY) $(VIEWS_PAIRS) | tee $(VIEWS_LOGS)/check_liberty.log
+check-liberty: $(filter-out --set,$(VIEWS_SETS)) | $(VIEWS_LOGS)
+	set -o pipefail; $(VIEWS_CHECK_LIBERTY) $(VIEWS_SETS) | tee $(VIEWS_LOGS)/check_liberty.log
+
+# A small top with one instance of the block, timed in a plain sta session
+# through the func model pair and the kit's cells. It reports chan_a_i[0] and
+# irq_lock against the same reference figures and sets no limit of its own.
+.PHONY: liberty-top
+liberty-top: $(foreach corner,$(VIEWS_CHECKED_CORNERS),$(VIEWS_DIR)/pn_tracker_func_$(corner).lib \
+		$(VIEWS_MODEL)/boundary_func_$(corner).csv) flow/views/liberty_top.tcl | $(VIEWS_LOGS)
+	set -o pipefail; for corner in $(VIEWS_CHECKED_CORNERS); do \
+		VIEWS_MODE=func VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+		VIEWS_BOUNDARY=$(VIEWS_MODEL)/boundary_func_$$corner.csv VIEWS_OUT=$(VIEWS_MODEL)/liberty_top.v \
+		sta -no_splash -exit flow/views/liberty_top.tcl 2>&1 | tee $(VIEWS_LOGS)/liberty_top_func_$$corner.log \
+		|| exit 1; \
+	done
 
 # CONSTRAINTS, PINS AND SCAN
 # The flow's SDCs place the port budgets with the sign-off helper, which the
@@ -272,8 +324,9 @@ views-commit: views
 
 # FAULT RUNS
 # Each check must fail on a damaged copy: a model with one setup arc moved by
-# 100 ps, a database with one chain cut at its 100th flop, and an abstract
-# with a TopMetal2 obstruction.
+# 100 ps, a model whose clock-to-output arc of irq_lock keeps no derate, a
+# database with one chain cut at its 100th flop, and an abstract with a
+# TopMetal2 obstruction.
 VIEWS_FAULTS = $(VIEWS_DIR)/faults
 
 # The SDC check must fail on a func SDC that sources the sign-off helper.
@@ -281,7 +334,7 @@ VIEWS_SDC_FAULT = $(VIEWS_FAULTS)/sdc
 VIEWS_SDC_FAULT_FILES = pn_tracker.v pn_tracker_slow.spef
 views-faults: $(VIEWS_CONSTRAINTS)/offsets_func_slow_1p08V_125C.tsv | $(VIEWS_CONSTRAINTS)/empty
 
-views-faults: $(filter-out --pair,$(VIEWS_PAIRS)) $(VIEWS_DIR)/views.txt | $(VIEWS_LOGS)
+views-faults: $(filter-out --set,$(VIEWS_SETS)) $(VIEWS_DIR)/views.txt | $(VIEWS_LOGS)
 	rm -rf $(VIEWS_FAULTS)
 	mkdir -p $(VIEWS_FAULTS)/views
 	for file in $(notdir $(VIEWS_FILES)) views.txt; do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_FAULTS)/views/; done
@@ -295,10 +348,20 @@ views-faults: $(filter-out --pair,$(VIEWS_PAIRS)) $(VIEWS_DIR)/views.txt | $(VIE
 	$(PYTHON) flow/views/edit_arc.py --lib $(VIEWS_DIR)/pn_tracker_func_slow_1p08V_125C.lib \
 		--out $(VIEWS_FAULTS)/pn_tracker_func_slow_1p08V_125C.lib \
 		--pin "chan_a_i[0]" --timing-type setup_rising --table rise_constraint --add-ns 0.1
-	$(VIEWS_CHECK_LIBERTY) --pair $(VIEWS_FAULTS)/pn_tracker_func_slow_1p08V_125C.lib \
+	$(VIEWS_CHECK_LIBERTY) --set $(VIEWS_FAULTS)/pn_tracker_func_slow_1p08V_125C.lib \
+		$(VIEWS_DIR)/pn_tracker_func_slow_1p08V_125C_early.lib \
 		$(VIEWS_MODEL)/boundary_func_slow_1p08V_125C.csv > $(VIEWS_FAULTS)/check_liberty.log; \
 		status=$$?; cat $(VIEWS_FAULTS)/check_liberty.log; \
 		[ $$status -eq 1 ] && grep -q "^FAIL .*chan_a_i\[0\] setup" $(VIEWS_FAULTS)/check_liberty.log
+	$(call views_tables,func,fast_1p32V_m40C) --without-derate irq_lock \
+		--late $(VIEWS_FAULTS)/pn_tracker_func_fast_1p32V_m40C.lib \
+		--early $(VIEWS_FAULTS)/pn_tracker_func_fast_1p32V_m40C_early.lib
+	$(VIEWS_CHECK_LIBERTY) --set $(VIEWS_FAULTS)/pn_tracker_func_fast_1p32V_m40C.lib \
+		$(VIEWS_FAULTS)/pn_tracker_func_fast_1p32V_m40C_early.lib \
+		$(VIEWS_MODEL)/boundary_func_fast_1p32V_m40C.csv > $(VIEWS_FAULTS)/check_liberty_derate.log; \
+		status=$$?; cat $(VIEWS_FAULTS)/check_liberty_derate.log; \
+		[ $$status -eq 1 ] && grep -q "^FAIL .*irq_lock clock_to_output" $(VIEWS_FAULTS)/check_liberty_derate.log \
+		&& ! grep "^FAIL" $(VIEWS_FAULTS)/check_liberty_derate.log | grep -qv "irq_lock clock_to_output"
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_SCAN=$(VIEWS_DIR)/pn_tracker_scan.csv \
 		VIEWS_CHAIN=3 VIEWS_POSITION=100 VIEWS_OUT=$(VIEWS_FAULTS)/chain_cut.odb \
 		$(VIEWS_OPENROAD) flow/views/cut_chain.tcl 2>&1 | tee $(VIEWS_FAULTS)/cut_chain.log

@@ -71,7 +71,8 @@ class Model:
                 if timing.attributes.get("related_pin") == clock
                 and timing.attributes.get("timing_type") == timing_type]
 
-    def value(self, port, row):
+    def table(self, port, row):
+        """The one table of the model that gives a reference figure."""
         check, clock = row["check"], row["clock"]
         timing_type = CHECK_TYPES[(check, row["clock_edge"])]
         arcs = self.arcs(port, clock, timing_type)
@@ -80,8 +81,12 @@ class Model:
         tables = arcs[0].find(TABLES[(check, row["data_edge"])])
         if len(tables) != 1:
             return None, f"{len(tables)} {TABLES[(check, row['data_edge'])]} tables in {timing_type}"
+        return tables[0], None
+
+    def value(self, port, table, row):
         # A clock-to-output table counts the pin's own capacitance into the load, as
         # OpenSTA does when it times a model's output at the top.
+        check = row["check"]
         point = {
             "total_output_net_capacitance": float(row["load_pf"]) + self.capacitance.get(port, 0.0),
             "input_net_transition": float(row["clock_slew_ns"] if check == "clock_to_output"
@@ -89,7 +94,21 @@ class Model:
             "related_pin_transition": float(row["clock_slew_ns"]),
             "constrained_pin_transition": float(row["data_slew_ns"]),
         }
-        return self.lookup(tables[0], point) * self.time_scale, None
+        return self.lookup(table, point) * self.time_scale
+
+    def index(self, table):
+        """The table's one index, or None for a scalar."""
+        template = table.args[0] if table.args else ""
+        if template == "scalar":
+            return None
+        if template not in self.templates:
+            raise ValueError(f"{self.path}: template {template!r} not defined")
+        if self.templates[template].attributes.get("variable_2") is not None:
+            raise ValueError(f"{self.path}: template {template!r} has two axes")
+        index = table.attributes.get("index_1") or self.templates[template].attributes.get("index_1")
+        if not isinstance(index, list) or len(index) != 1:
+            raise ValueError(f"{self.path}: {table.kind} has no index_1")
+        return [float(number) for number in index[0].split(",")]
 
     def lookup(self, table, point):
         template = table.args[0] if table.args else ""
@@ -139,8 +158,8 @@ def interpolate(index, values, x):
 def read_reference(path):
     with open(path, newline="") as text:
         rows = list(csv.DictReader(text))
-    needed = {"mode", "corner", "port", "check", "clock", "clock_edge", "data_edge", "value_ns",
-              "derated_ns", "data_slew_ns", "clock_slew_ns", "load_pf"}
+    needed = {"mode", "corner", "port", "check", "clock", "clock_edge", "data_edge", "bound", "point",
+              "value_ns", "data_slew_ns", "clock_slew_ns", "load_pf"}
     if not rows or not needed <= set(rows[0]):
         raise ValueError(f"{path}: no figures, or columns missing ({sorted(needed - set(rows[0] if rows else {}))})")
     return rows
@@ -167,17 +186,18 @@ def boundary_ports(model, inputs, outputs):
     return ports
 
 
-def compare(model_path, reference_path, args, failures, notes):
-    model = Model(model_path)
+def compare(late_path, early_path, reference_path, args, failures, notes):
+    models = {"max": Model(late_path), "min": Model(early_path)}
     rows = read_reference(reference_path)
     mode, corner = rows[0]["mode"], rows[0]["corner"]
     label = f"{mode} {corner}"
-    if not os.path.basename(model_path).endswith(f"_{mode}_{corner}.lib"):
-        failures.append(f"{label}: the figures are not those of {model_path}")
-    ports = boundary_ports(model, port_pairs(args.inputs), port_pairs(args.outputs))
-    compared = {}
+    for path, suffix in ((late_path, ""), (early_path, "_early")):
+        if not os.path.basename(path).endswith(f"_{mode}_{corner}{suffix}.lib"):
+            failures.append(f"{label}: the figures are not those of {path}")
+    ports = boundary_ports(models["max"], port_pairs(args.inputs), port_pairs(args.outputs))
+    compared = {}                  # (library, port, check, clock edge, data edge): points compared
     worst = {}
-    derate_gap = {}
+    beyond = 0
     for row in rows:
         port = row["port"]
         if port not in ports:
@@ -187,60 +207,94 @@ def compare(model_path, reference_path, args, failures, notes):
             failures.append(f"{label}: {port} {row['check']} from {row['clock']} in the reference, "
                             f"expected {'/'.join(checks)} from {clock}")
             continue
-        value, problem = model.value(port, row)
-        key = (port, row["check"], row["clock_edge"], row["data_edge"])
-        if value is None:
-            failures.append(f"{label}: {port} {row['check']} {row['data_edge']}: the model has {problem}")
-            continue
+        kind = row["check"]
+        # Setup and hold are the same in both libraries, clock to output is early or late.
+        bounds = [row["bound"]] if kind == "clock_to_output" else ["max", "min"]
         reference = float(row["value_ns"])
         limit = max(args.tolerance_ps / 1000.0, args.tolerance_pct / 100.0 * abs(reference))
-        error = value - reference
-        compared[key] = error
-        kind = row["check"]
-        if abs(error) > abs(worst.get(kind, (0.0, ""))[0]):
-            worst[kind] = (error, f"{port} {row['data_edge']}")
-        gap = float(row["derated_ns"]) - reference
-        if abs(gap) > abs(derate_gap.get(kind, 0.0)):
-            derate_gap[kind] = gap
-        if abs(error) > limit:
-            failures.append(f"{label}: {port} {kind} {row['clock']} {row['clock_edge']} data {row['data_edge']}: "
-                            f"model {value:.4f} ns, reference {reference:.4f} ns, off by {error * 1000:+.1f} ps "
-                            f"(limit {limit * 1000:.1f} ps)")
+        for bound in bounds:
+            model = models[bound]
+            library = "late" if bound == "max" else "early"
+            table, problem = model.table(port, row)
+            if table is None:
+                failures.append(f"{label}: {port} {kind} {row['data_edge']}: the {library} model has {problem}")
+                continue
+            index = model.index(table)
+            if index is None:
+                failures.append(f"{label}: {port} {kind} {row['data_edge']}: the {library} model has a scalar")
+                continue
+            if kind == "clock_to_output" and float(row["load_pf"]) > index[-1] + 1e-6:
+                beyond += 1
+                continue
+            value = model.value(port, table, row)
+            error = value - reference
+            key = (library, port, kind, row["clock_edge"], row["data_edge"])
+            compared.setdefault(key, []).append((row, index))
+            where = f"{port} {row['data_edge']} {library} at {row['point']}"
+            if abs(error) > abs(worst.get(kind, (0.0, ""))[0]):
+                worst[kind] = (error, where)
+            if abs(error) > limit:
+                failures.append(f"{label}: {port} {kind} {row['clock']} {row['clock_edge']} data {row['data_edge']}, "
+                                f"{library} at {row['point']} (slew {float(row['data_slew_ns']):.4f} ns, "
+                                f"load {float(row['load_pf']):.4f} pF): model {value:.4f} ns, reference "
+                                f"{reference:.4f} ns, off by {error * 1000:+.1f} ps (limit {limit * 1000:.1f} ps)")
 
-    # Every model arc on the boundary ports has its reference figure.
-    for port, (clock, checks) in ports.items():
-        for check in checks:
-            for clock_edge in ("rise", "fall"):
-                for arc in model.arcs(port, clock, CHECK_TYPES[(check, clock_edge)]):
-                    for data_edge in ("rise", "fall"):
-                        if arc.find(TABLES[(check, data_edge)]) and \
-                                (port, check, clock_edge, data_edge) not in compared:
-                            failures.append(f"{label}: {port} {check} {data_edge} is in the model "
-                                            f"but has no reference figure")
+    # Each compared table at its least and greatest index and at the signed-off point. An output
+    # load cannot fall below the pin's own capacitance, so no load stands for the least index.
+    for key, points in compared.items():
+        kind = key[2]
+        index = points[0][1]
+        if kind == "clock_to_output":
+            loads = [float(row["load_pf"]) for row, _ in points]
+            corners = {"no load": any(load == 0.0 for load in loads),
+                       "greatest index": any(abs(load - index[-1]) < 1e-6 for load in loads)}
+        else:
+            slews = [float(row["data_slew_ns"]) for row, _ in points]
+            corners = {"least index": any(abs(slew - index[0]) < 1e-5 for slew in slews),
+                       "greatest index": any(abs(slew - index[-1]) < 1e-5 for slew in slews)}
+        corners["signed-off point"] = any(row["point"] == "signoff" for row, _ in points)
+        for name, found in corners.items():
+            if not found:
+                failures.append(f"{label}: {' '.join(key[1:])} in the {key[0]} model is not compared "
+                                f"at its {name}")
+
+    # Every model arc on the boundary ports has its reference figures.
+    for library, bound in (("late", "max"), ("early", "min")):
+        for port, (clock, checks) in ports.items():
+            for check in checks:
+                for clock_edge in ("rise", "fall"):
+                    for arc in models[bound].arcs(port, clock, CHECK_TYPES[(check, clock_edge)]):
+                        for data_edge in ("rise", "fall"):
+                            if arc.find(TABLES[(check, data_edge)]) and \
+                                    (library, port, check, clock_edge, data_edge) not in compared:
+                                failures.append(f"{label}: {port} {check} {data_edge} is in the {library} "
+                                                f"model but has no reference figure")
 
     # The main mode must give every boundary port its figures.
     if mode == REQUIRED_MODE:
         for port, (clock, checks) in ports.items():
             for check in checks:
-                if not any(key[0] == port and key[1] == check for key in compared):
+                if not any(key[1] == port and key[2] == check for key in compared):
                     failures.append(f"{label}: {port} has no {check} arc compared")
     if not compared:
         failures.append(f"{label}: no arc compared")
     for kind in ("setup", "hold", "clock_to_output"):
-        count = sum(1 for key in compared if key[1] == kind)
+        arcs = sum(1 for key in compared if key[2] == kind)
+        points = sum(len(points) for key, points in compared.items() if key[2] == kind)
         if kind in worst:
             error, where = worst[kind]
-            notes.append(f"{label}: {count} {kind} arcs, worst {error * 1000:+.1f} ps ({where}), "
-                         f"the sign-off derates would add up to {derate_gap[kind] * 1000:+.1f} ps")
+            notes.append(f"{label}: {arcs} {kind} tables at {points} points, worst {error * 1000:+.1f} ps ({where})")
         else:
             notes.append(f"{label}: no {kind} arcs on the boundary ports")
-    return len(compared)
+    if beyond:
+        notes.append(f"{label}: {beyond} clock-to-output figures beyond their table's greatest load not compared")
+    return sum(len(points) for points in compared.values())
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the Liberty models to the block's boundary timing.")
-    parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("MODEL", "REFERENCE"),
-                        help="a Liberty model and the boundary figures of its mode and corner")
+    parser.add_argument("--set", nargs=3, action="append", required=True, metavar=("LATE", "EARLY", "REFERENCE"),
+                        help="the late and early models of a mode and corner, and its boundary figures")
     parser.add_argument("--inputs", required=True, help="pairs of an input pattern and its clock")
     parser.add_argument("--outputs", required=True, help="pairs of an output pattern and its clock")
     parser.add_argument("--tolerance-ps", type=float, required=True)
@@ -251,11 +305,11 @@ def main():
     notes = []
     compared = 0
     try:
-        for model_path, reference_path in args.pair:
-            for path in (model_path, reference_path):
+        for late_path, early_path, reference_path in args.set:
+            for path in (late_path, early_path, reference_path):
                 if not os.path.isfile(path):
                     raise FileNotFoundError(path)
-            compared += compare(model_path, reference_path, args, failures, notes)
+            compared += compare(late_path, early_path, reference_path, args, failures, notes)
     except Exception as error:
         print(f"check_liberty: FAIL, could not run: {type(error).__name__}: {error}")
         return 2
@@ -264,7 +318,7 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     verdict = "PASS" if not failures else "FAIL"
-    print(f"check_liberty: {verdict}, {compared} arcs compared within {args.tolerance_ps:g} ps or "
+    print(f"check_liberty: {verdict}, {compared} figures compared within {args.tolerance_ps:g} ps or "
           f"{args.tolerance_pct:g}%, {len(failures)} failed")
     return 0 if not failures else 1
 

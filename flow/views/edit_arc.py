@@ -1,8 +1,28 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
-from liberty_early import move_arc
+
+def move_arc(source, pin, timing_type, table, delta):
+    """The Liberty text with every value of one table of one arc moved by delta."""
+    start = re.search(r'pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin), source)
+    if not start:
+        raise ValueError(f"no pin {pin}")
+    following = re.compile(r"\bpin\s*\(").search(source, start.end())
+    end = following.start() if following else len(source)
+    arcs = list(re.compile(r"timing\s*\(\s*\)\s*\{").finditer(source, start.end(), end))
+    for index, arc in enumerate(arcs):
+        arc_end = arcs[index + 1].start() if index + 1 < len(arcs) else end
+        if not re.search(r"timing_type\s*:\s*%s\s*;" % re.escape(timing_type), source[arc.end():arc_end]):
+            continue
+        values = re.compile(r"\b%s\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*\"([^\"]*)\"" % re.escape(table),
+                            re.S).search(source, arc.end(), arc_end)
+        if not values:
+            raise ValueError(f"{pin} {timing_type} has no {table} table")
+        moved = ",".join(f"{float(number) + delta:.5f}" for number in values.group(1).split(","))
+        return source[:values.start(1)] + moved + source[values.end(1):]
+    raise ValueError(f"{pin} has no {timing_type} arc")
 
 
 def main():

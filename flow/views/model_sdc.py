@@ -2,9 +2,9 @@
 import argparse
 import sys
 
-# Port environment that the copies can leave out: an input's driving cell, and
-# an output's load.
-ENVIRONMENT = ("set_driving_cell", "set_load")
+# Port environment that the copies can leave out: an input's driving cell, an
+# output's load and the delays outside the ports.
+ENVIRONMENT = ("set_driving_cell", "set_load", "set_input_delay", "set_output_delay")
 NEVER = ("set_drive", "set_input_transition")  # would stand in for a driving cell unseen
 
 
