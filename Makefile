@@ -31,6 +31,7 @@ include reference/sky130/sky130.mk
 include scripts/own_checks.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/fill.mk
 
 # SIGNOFF EARLY CHECKS ON THE PLACED DATABASE
 early:
@@ -55,7 +56,7 @@ ci-reference: sky130-synth
 # From a clean checkout to GDS, then post-route ECO rounds, each judged on
 # sign-off's own extraction of the database before it, until slack and
 # electrical pass, a round gains nothing or ECO_ROUNDS have run. Then the
-# hand-off views, which sign-off compares with the committed ones, the
+# fill, which goes into the GDS alone, the hand-off views, which sign-off compares with the committed ones, the
 # sign-off command on every group and our own checks. The own checks run even
 # when the command fails, so that every miss is listed at once.
 ECO_ROUNDS = 3
@@ -72,6 +73,7 @@ $(ECO_ROUNDS_RECORD): $(ECO_INPUTS)
 
 signoff: gds sky130-synth
 	$(MAKE) eco-rounds
+	$(MAKE) fill
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pn_tracker -j $(THREADS); \
 	status=$$?; \
@@ -79,14 +81,17 @@ signoff: gds sky130-synth
 	exit $$status
 
 # VIEWS REPEAT
-# A second build of the views from the same database must give every file with
-# the same bytes as the first.
+# A second build of the fill and of the views from the same database must give
+# every file with the same bytes as the first.
 VIEWS_REPEAT_DIR = build/views/repeat
+FILL_REPEAT_DIR = build/fill/repeat
 
 .PHONY: views-repeat
 
 views-repeat: views
-	rm -rf $(VIEWS_REPEAT_DIR)
+	rm -rf $(VIEWS_REPEAT_DIR) $(FILL_REPEAT_DIR)
+	$(MAKE) fill FILL_DIR=$(FILL_REPEAT_DIR)
+	cmp $(FILL_DIR)/pn_tracker.gds $(FILL_REPEAT_DIR)/pn_tracker.gds
 	$(MAKE) views VIEWS_DIR=$(VIEWS_REPEAT_DIR)
 	first=$$(sed -n '/^file bytes sha256$$/,$$p' $(VIEWS_DIR)/views.txt); \
 	second=$$(sed -n '/^file bytes sha256$$/,$$p' $(VIEWS_REPEAT_DIR)/views.txt); \

@@ -116,6 +116,304 @@ top.
      - 20% of its limit
      - r11
 
+Fill and density
+----------------
+
+The block carries its own fill on Metal1 to TopMetal1, and Activ and GatPoly fill where no cell
+lies. The abstract covers Metal1 to TopMetal1 over the whole die, so the chip's fill does not
+reach into the block. TopMetal2 is left to the chip, and its fill and density over the block are
+the chip's.
+
+``make fill`` (``flow/fill.mk``) runs ``flow/fill/fill.py`` on the eco variant's ``6_final.gds``
+after the ECO rounds and writes ``build/fill/eco/pn_tracker.gds``. That file is the GDS that
+sign-off reads (``files.gds``) and the GDS of the hand-off views. The database and the flow's GDS
+stay as they are. The fill is drawn as plain boxes on each layer's fill datatype (22) in the top
+cell, with no cell of its own, so that the GDS still holds exactly the database's cells. The kit's
+``filler.py`` is not used, because it fills only inside a seal ring and places its fill as cell
+instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - fill shape (um)
+     - space between fill (um)
+     - space to other shapes (um)
+     - kept out of
+   * - Metal1, Metal3, Metal5
+     - 2.0 x 5.0
+     - 1.2
+     - 1.0
+     - the memories (Metal1 and Metal3)
+   * - Metal2, Metal4
+     - 5.0 x 2.0
+     - 1.2
+     - 1.0
+     - the memories
+   * - TopMetal1
+     - 10.0 x 5.0
+     - 3.0
+     - 4.9
+     -
+   * - Activ
+     - 3.4 x 3.4
+     - 1.6, rows at 7.0
+     - 1.1
+     - every cell outline
+   * - GatPoly
+     - 5.0 x 1.4
+     - 0.8, rows at 7.0
+     - 1.1
+     - every cell outline
+
+The metal shapes and spacings are the platform's fill rules (``fill.json``), and the Activ
+and GatPoly ones come from the kit's rule values (``AFil`` and ``GFil``). A few points are not
+obvious:
+
+- Metal1 to Metal4 are drawn inside the memories, so their fill keeps 1.0 um off each memory's
+  outline. Metal5 and TopMetal1 fill runs over them, as the block's Metal5 straps already do.
+  The script stops if a memory has shapes above Metal4.
+- No fill lies within 1.0 um of the die edge, so that a chip wire that meets a pin at the edge
+  keeps its spacing to the block's fill.
+- Activ and GatPoly fill are placed only outside every cell's outline grown by 1.1 um, which
+  covers the kit's spacing to Activ, GatPoly, Cont and NWell. A device layer over a cell would
+  change the cell. In practice that leaves the memories' halos and channels and the strip between
+  core and die edge. Rows of Activ squares alternate with rows of GatPoly bars 1.1 um apart, so
+  GatPoly fill never crosses Activ fill.
+- The fill shapes float. None is tied to a supply.
+
+On r11's layout the fill has these shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes added
+   * - Metal1
+     - 2,510
+   * - Metal2
+     - 27,048
+   * - Metal3
+     - 26,654
+   * - Metal4
+     - 70,898
+   * - Metal5
+     - 56,104
+   * - TopMetal1
+     - 10,859
+   * - Activ
+     - 5,595
+   * - GatPoly
+     - 5,772
+
+Density
+~~~~~~~
+
+The kit's density rules are judged on the whole die (3.761 mm2) and on windows of 800 x 800 um at
+a 400 um step, with one more row and column flush with the top and right edges (18 windows on
+this die). ``make fill-density`` measures each layer as the kit's deck counts it (drawn and fill
+shapes, less slits) with ``flow/fill/density.py``, before and after fill, and runs the kit's
+density deck (``run_drc.py --density_only``) on the filled GDS. The figures below come from
+these steps on r11's layout and its fill, run one by one with the target's commands
+(``density.py`` took about 300 s for each GDS on one thread). Before fill, our figures equal
+those that the kit's deck reports for every rule it flags on r11's ``6_final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rules
+     - limits (%)
+     - global (%)
+     - least window (%)
+     - greatest window (%)
+     - missed after fill
+   * - Activ
+     - AFil.g, g1, g2, g3
+     - 35 to 55, windows 25 to 65
+     - 32.89 to 34.61
+     - 31.58 to 33.68
+     - 36.73 to 37.20
+     - AFil.g
+   * - GatPoly
+     - GFil.g
+     - 15 or more
+     - 21.90 to 22.98
+     - 18.31 to 20.02
+     - 25.35 to 25.70
+     - none
+   * - Metal1
+     - M1.j, k, M1Fil.h, k
+     - 35 to 60, windows 25 to 75
+     - 27.85 to 28.51
+     - 24.72 to 25.42
+     - 31.99 to 31.99
+     - M1.j
+   * - Metal2
+     - M2.j, k, M2Fil.h, k
+     - 35 to 60, windows 25 to 75
+     - 15.85 to 23.04
+     - 9.07 to 14.22
+     - 22.98 to 26.54
+     - M2.j, M2Fil.h
+   * - Metal3
+     - M3.j, k, M3Fil.h, k
+     - 35 to 60, windows 25 to 75
+     - 19.43 to 26.52
+     - 11.53 to 18.61
+     - 26.51 to 30.04
+     - M3.j, M3Fil.h
+   * - Metal4
+     - M4.j, k, M4Fil.h, k
+     - 35 to 60, windows 25 to 75
+     - 13.45 to 32.31
+     - 2.72 to 19.57
+     - 23.53 to 37.50
+     - M4.j, M4Fil.h
+   * - Metal5
+     - M5.j, k, M5Fil.h, k
+     - 35 to 60, windows 25 to 75
+     - 11.92 to 26.84
+     - 7.52 to 20.10
+     - 17.02 to 29.36
+     - M5.j, M5Fil.h
+   * - TopMetal1
+     - TM1.c, d
+     - 25 to 70
+     - 9.61 to 24.04
+     - 5.79 to 20.96
+     - 16.61 to 25.55
+     - TM1.c
+   * - TopMetal2
+     - TM2.c, d
+     - 25 to 70
+     - 0.00 to 0.00
+     - 0.00 to 0.00
+     - 0.00 to 0.00
+     - TM2.c (the chip's layer)
+
+Each figure reads before fill to after fill. Window limits apply to Activ and to Metal1 to
+Metal5 only, and GatPoly, TopMetal1 and TopMetal2 have a global rule alone. The kit's deck on
+the filled GDS flags exactly the twelve rules in the last column (587 s on two threads), and on
+r11's ``6_final.gds`` the same ones and M1Fil.h.
+
+The fill raises every metal layer by 0.7 (Metal1) to 18.9 (Metal4) points, but no metal layer
+reaches its 35% global minimum:
+
+- Metal1 is taken by the cells' rails and pins wherever there are rows, so its fill fits
+  mostly in the halos, the channels and the edge strip.
+- Metal1 to Metal4 get no fill over the memories, which cover a quarter of the die.
+- The flow's fill shape (2 x 5 um at 1.2 um, 1.0 um from any wire) covers at most 50% of open
+  area and leaves every gap between wires narrower than 4 um empty. Before fill, the least
+  windows of Metal2 to Metal5 lay on the west edge over the logic, where we expect most gaps to
+  be that narrow. A second pass with smaller shapes and the kit's 0.42 um spacing to wires would
+  be needed there.
+- TopMetal1 misses by one point because its fill keeps 4.9 um off the 64 supply straps.
+- Activ fill fits only outside the cells, and its rows alternate with GatPoly rows. GatPoly
+  passes without fill, so Activ-only rows would add about 0.7 points and reach about 35.3%
+  (estimated from the pattern, not run).
+
+TopMetal2 is empty in the block and its density is the chip's. Sign-off's density check
+(``[decks] density``) therefore stays off.
+
+Sign-off on the filled GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``drc`` and ``lvs`` groups read the filled GDS. Both passed on r11's layout with its
+fill (``build/signoff/fill_decks``, run with ``results`` and ``base`` set to r11's variants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - items
+     - result
+     - time (3 threads)
+   * - ``drc``
+     - ``gds/wires``, ``gds/cells``, ``deck`` (862 KLayout rules, the kit's fill rules among
+       them)
+     - pass, no marker
+     - 2,754 s
+   * - ``lvs``
+     - ``gds/wires``, ``gds/cells``, ``gds/macros``, both memories' edges, ``opens``,
+       ``shorts``, ``cell_pins``, ``ports``, ``devices``, ``top/pn_tracker``
+     - pass (189,382 instances, 65,740 nets, 178 ports)
+     - 1,074 s
+
+The memories are the kit's black boxes and are not checked inside. Density was not part of
+this run.
+
+Coupling to the fill
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts its parasitics from the database (``files.odb``), which holds no fill, so its
+timing does not see the capacitance that the fill adds. ``make fill-bound`` bounds it. It adds
+the GDS's metal fill to a copy of the database as the shapes of a grounded special net, extracts
+that copy with sign-off's rules (the kit's ``IHP_rcx_patterns.rules``, the same via and contact
+resistances, capacitance scaled by 1.12 at the slow and 0.88 at the fast corner) and times both
+modes at both corners, with the block's SDC and its 5% derates, once with the extraction
+without fill and once with it. A grounded shape adds at least as much capacitance as the same
+shape floating, so the difference is an upper bound for the fill's effect on delay through
+capacitance. The fill adds 16.0 pF to the 663.5 pF of wire capacitance (2.4%, nominal), at most
+0.062 pF on one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup without fill (ns)
+     - setup with fill (ns)
+     - hold without fill (ns)
+     - hold with fill (ns)
+   * - ``func``
+     - slow
+     - +0.0592
+     - +0.0299
+     - +0.0773
+     - +0.0764
+   * - ``func``
+     - fast
+     - +3.4705
+     - +3.4711
+     - +0.0158
+     - +0.0150
+   * - ``shift``
+     - slow
+     - +3.1814
+     - +3.1551
+     - +0.0773
+     - +0.0765
+   * - ``shift``
+     - fast
+     - +6.3476
+     - +6.3385
+     - +0.0158
+     - +0.0151
+
+The figures come from ``make fill-bound`` on r11's layout and its fill (271 s on one thread).
+Its extraction without fill is the same as sign-off's SPEF of r11 but for the header lines, and
+gives sign-off's slacks. Every slack stays positive with the bound. The worst setup path
+(``u_correlator.previous[33]`` to ``u_correlator.acc_write_data[85]``, ``func``, slow) keeps
+0.030 ns of its 0.059 ns, and the worst hold path (``u_gain_table.storage[2918]`` to
+``u_gain_table.storage[4095]``, fast) keeps 0.015 ns of its 0.016 ns. The bound does not cover a change in coupling between signal
+nets through floating fill (the extraction with fill holds 590,084 coupling capacitors against
+606,688 without), nor the memories' own timing, whose models know nothing of the Metal5 and
+TopMetal1 fill over them. The hand-off SPEFs and timing models carry no fill either, and the top
+should allow for the same loss on the block's boundary paths.
+
+Repeatable GDS
+~~~~~~~~~~~~~~
+
+The flow's ``6_final.gds`` carries the time of its writing in its library and structure headers
+(r11's shows 2026-12-25 03:51:35), so no two flow runs give the same bytes. ``fill.py`` writes its
+GDS without timestamps and in a fixed order, so the same ``6_final.gds`` always gives the same
+filled GDS. Two builds from r11's layout gave the same SHA-256 sum:
+
+``7b03d754f4f3d7ecc67fd366cea7a5d61198572c5103b6812152d2dbc2135467``
+
+A build takes about 950 to 1,010 s on one thread and 1.2 GB.
+
 Floorplan and pins
 ------------------
 
@@ -179,7 +477,7 @@ from ``make views`` on that variant.
      - contents
      - committed
    * - ``pn_tracker.gds``
-     - the layout with its filler cells
+     - the layout with its filler cells and fill
      - no
    * - ``pn_tracker.lef``
      - abstract: pins on their placed layers, cover on Metal1 to TopMetal1
@@ -207,16 +505,15 @@ from ``make views`` on that variant.
      - scan chain definition
      - yes
    * - ``views.txt``
-     - variant, commit, fill count, and each file's size and SHA-256 sum
+     - variant, commit, filler cell and fill shape counts, and each file's size and SHA-256 sum
      - no
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
 
-The GDS is the flow's ``6_final.gds``. It carries the filler cells (``sg13g2_fill_1`` to
-``_8``) but no metal fill, because the flow leaves ``USE_FILL`` off and ``density_fill`` does
-not run. The r11 layout has 124,237 filler cells and no shape on a metal fill datatype. Metal
-density fill over the block is therefore left to the chip.
+The GDS is the filled layout of ``make fill`` (section Fill and density), which is the flow's
+``6_final.gds`` with metal, Activ and GatPoly fill added in the top cell. It carries the filler
+cells (``sg13g2_fill_1`` to ``_8``) as well, 124,237 of them on r11's layout.
 
 The abstract keeps ``write_abstract_lef``'s pins and macro header, and we draw its obstructions
 ourselves. The tool blocks only the bounding box of the block's shapes, which left the 10.08 um

@@ -40,11 +40,13 @@ $(VIEWS_DIR) $(VIEWS_MODEL) $(VIEWS_LOGS):
 	mkdir -p $@
 
 # LAYOUT AND NETLISTS
-# The flow's GDS carries the filler cells but no metal fill, since the flow
-# leaves USE_FILL off. gds_fill.py counts both into the manifest and needs a
-# Python with the klayout module (PYTHON_EXE).
-$(VIEWS_DIR)/pn_tracker.gds: $(VIEWS_RESULTS)/6_final.gds | $(VIEWS_LOGS)
-	cp $< $@.new
+# The GDS is the filled one of make fill (flow/fill.mk) on the same variant,
+# which adds metal, Activ and GatPoly fill to the flow's 6_final.gds.
+# gds_fill.py counts the filler cells and the fill shapes into the manifest
+# and needs a Python with the klayout module (PYTHON_EXE).
+$(VIEWS_DIR)/pn_tracker.gds: $(VIEWS_RESULTS)/6_final.gds flow/fill/fill.py | $(VIEWS_LOGS)
+	$(MAKE) fill FILL_VARIANT=$(VIEWS_VARIANT) FILL_RESULTS=$(VIEWS_RESULTS)
+	cp build/fill/$(VIEWS_VARIANT)/pn_tracker.gds $@.new
 	$(or $(PYTHON_EXE),$(PYTHON)) flow/views/gds_fill.py --gds $@.new --top pn_tracker \
 		--fill-rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json | tee $(VIEWS_LOGS)/gds_fill.log
 	mv $@.new $@

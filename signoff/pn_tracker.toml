@@ -9,7 +9,15 @@ results = "build/flow/results/ihp-sg13g2/pn_tracker/eco"
 [files]
 synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+# The eco variant's 6_final.gds with the block's fill, from make fill (flow/fill.mk).
+gds = "build/fill/eco/pn_tracker.gds"
+
+# DECKS
+# The kit's density rules stay off. TopMetal2 is left to the chip, so TM2.c fails on the block
+# alone, and after fill Activ and Metal1 to TopMetal1 still miss their global minimum (table in
+# the integration notes, section Fill and density).
+[decks]
+density = false
 
 # MODES
 [[mode]]

@@ -1,12 +1,6 @@
 set corner $::env(VIEWS_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# LIBRARIES OF THE CORNER
-set sram_corner [string map {m40C m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-}
+source [file dirname [info script]]/corner_libraries.tcl
 
 # LAYOUT AND CONSTRAINTS
 read_db $::env(VIEWS_ODB)

@@ -1,13 +1,7 @@
 set corner $::env(VIEWS_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file dirname [info script]]/sdc_ports.tcl
 
-# LIBRARIES OF THE CORNER
-set sram_corner [string map {m40C m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-}
+source [file dirname [info script]]/corner_libraries.tcl
 
 # LAYOUT AND THE FLOW'S CONSTRAINTS
 # As sign-off reads them, with the mean clock arrival of the built tree.

@@ -1,15 +1,9 @@
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set views [file normalize $::env(VIEWS_DIR)]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file dirname [info script]]/sdc_ports.tcl
 
-# LIBRARIES OF THE CORNER
-set sram_corner [string map {m40C m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-}
+source [file dirname [info script]]/corner_libraries.tcl
 
 # VIEWS
 # With VIEWS_ODB the session reads the database in place of the netlist, so
