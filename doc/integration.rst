@@ -4,7 +4,8 @@ Integration notes
 ``pn_tracker`` is one flat hard block for the receiver ASIC. It sits against the channelizer on
 its west edge and under the host register fabric on its north edge. This note gives what the top
 level needs to place, power, clock and time it. Port functions and the register map are in the
-interface document.
+interface document. The figures come from runs r11 and r12, which gave the same layout byte for
+byte (``runs/r12_release_1_0_1.rst``).
 
 Clocks and resets
 -----------------
@@ -466,9 +467,10 @@ post-route ECO) to ``build/views/VARIANT``. ``make views-commit`` copies the sma
 ``views/`` of the repository, and sign-off's rebuilt check holds the committed copies to a fresh
 build of the ``eco`` variant (Liberty figures within 1% or 0.5 ps, every other file exactly).
 Each committed view says in its first line that ``make views`` made it, with which script and
-from which variant, and names the variant that ``eco`` links to. In run r11, the release's
-layout, ``eco`` links to ``eco_2``, and the committed views and the figures in this section come
-from ``make views`` on that variant.
+from which variant, and names the variant that ``eco`` links to. In runs r11 and r12, whose
+databases are the same byte for byte, ``eco`` links to ``eco_2``. The committed views of release
+1.0.1 come from ``make views`` in r12, and the figures in this section that name r11's layout
+come from builds on r11's database, which r12 repeated with equal results and sums.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +633,8 @@ corner with minimum RC, and its SPEFs carry the nominal extraction with the
 capacitance scaled by 1.12 and 0.88 and the resistance unchanged. The slow and fast SPEFs are
 made the same way, with ``adjust_rc`` on every ground and coupling capacitance of one nominal
 extraction. The typical SPEF equals the flow's ``6_final.spef`` (663.5 pF of wire capacitance
-on r11's layout).
+on r11's layout), and below its header lines it equals sign-off's own typical extraction of r11
+byte for byte. Neither carries the fill (see Coupling to the fill).
 
 ``write_spef`` puts the time of writing into the ``*DATE`` line. We replace it with the Unix
 epoch in the tool's own format (``*DATE "00:00:00 Thursday January 01, 1970"``), so one database

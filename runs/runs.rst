@@ -128,3 +128,14 @@ not produce the figure.
      - 0 (router and sign-off deck); LVS clean
      - 1.26
      - ``r11_make_signoff.rst``
+   * - r12
+     - 25664fc, a7405e7
+     - GDS, two ECO rounds, fill, views, full sign-off with ``--record`` (``make signoff``) and
+       ``--release``: SIGNOFF PASS; the databases equal r11's byte for byte
+     - -0.462 (sign-off, base), +0.059 after round 2
+     - 0
+     - +0.077 slow, +0.016 fast
+     - 0
+     - 0 (router and sign-off deck, filled GDS); LVS clean
+     - 1.26
+     - ``r12_release_1_0_1.rst``

@@ -10,36 +10,40 @@ sky130hd reference is synthesized from the same RTL with its own wrappers and is
 
 ![routed layout](runs/layout_final.png)
 
-The picture is the routed design of run r11 after its ECO rounds (commit e8accd9).
+The picture is the routed design of run r11 after its ECO rounds (commit e8accd9), without the
+fill. Run r12 (release 1.0.1) laid out the same databases byte for byte.
 
 ## Targets and results
 
-Figures come from run r11, `make signoff` from a clean checkout (frozen RTL of commit a36561c,
-flow of commit aff8385, final sign-off at commit e8accd9): the flow to GDS, ECO rounds judged on
-sign-off's extraction, the hand-off views, every group of the `signoff` command with
-`--record`, and the own checks. Records are in `runs/`.
+Figures come from run r12, `make signoff` from a clean checkout (frozen RTL of commit a36561c,
+flow, ECO rounds and views of commit a7405e7): the flow to GDS, ECO rounds judged on sign-off's
+extraction, the fill, the hand-off views, every group of the `signoff` command with `--record`,
+and the own checks. r12 repeated r11 (release 1.0): its base and ECO databases are r11's byte for
+byte, and so are its figures. Records are in `runs/`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | +0.059 ns (func slow); +3.21 ns typical, +3.43 ns fast | r11 sign-off |
-| hold, slow, typical and fast, both modes | slack at least 0 | +0.016 ns fast, +0.042 ns typical, +0.077 ns slow (both modes) | r11 sign-off |
-| shift mode setup at 40 ns | slack at least 0 | +3.181 ns | r11 sign-off |
-| tone update interval at 128 tones | 128 cycles | 128 | r11 sign-off bench |
-| pair interval at decimation 16 | 16 cycles | 16 | r11 sign-off bench |
-| starting utilization | 53% | 53.0% in the fixed core | r11 floorplan |
-| outline | 1.6 to 1, die at most 3.761 mm2 | 1.60; core 2424.48 x 1515.78 um, die 2444.64 x 1538.46 um (3.761 mm2) | r11 sign-off |
-| clk_core insertion delay | at most 3.0 ns | 2.585 ns | r11 own check |
-| port-register skew, clk_core | at most 0.5 ns | 0.352 ns (mean arrival 2.027 ns at slow) | r11 sign-off |
-| clock-pin slew, typical | at most 150 ps | 120 ps | r11 sign-off |
-| slew, capacitance, fanout | Liberty limits | met at every corner; worst SRAM input slew 0.120 ns against 0.595 ns | r11 sign-off |
-| idle to full-load standard-cell power | at most 15% | 13.6% (5.91 over 43.46 mW) | r11 own check |
-| static IR drop per rail | at most 3% | 0.073% (0.87 mV) | r11 sign-off |
-| DC current density | technology LEF | worst element at 20% | r11 own check |
-| LVS | clean, no waiver | clean | r11 sign-off |
-| DRC | clean, no waiver | clean (sign-off deck, 1,917 s; density not checked by it) | r11 sign-off |
-| equivalence, final netlist to synthesis and RTL | proved | proved (10,489 registers, 2,804 macro inputs) | r11 sign-off |
-| antennas | none | 0 | r11 sign-off |
-| cells | about 31,000 (62,000 ceiling) | 48,545 without buffers and ties (100,172 synthesized) | r11 synthesis |
+| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | +0.059 ns (func slow); +3.21 ns typical, +3.43 ns fast | r12 sign-off |
+| hold, slow, typical and fast, both modes | slack at least 0 | +0.016 ns fast, +0.042 ns typical, +0.077 ns slow (both modes) | r12 sign-off |
+| shift mode setup at 40 ns | slack at least 0 | +3.181 ns | r12 sign-off |
+| tone update interval at 128 tones | 128 cycles | 128 | r12 sign-off bench |
+| pair interval at decimation 16 | 16 cycles | 16 | r12 sign-off bench |
+| starting utilization | 53% | 53.0% in the fixed core | r12 floorplan |
+| outline | 1.6 to 1, die at most 3.761 mm2 | 1.60; core 2424.48 x 1515.78 um, die 2444.64 x 1538.46 um (3.761 mm2) | r12 sign-off |
+| clk_core insertion delay | at most 3.0 ns | 2.585 ns | r12 own check |
+| port-register skew, clk_core | at most 0.5 ns | 0.352 ns (mean arrival 2.027 ns at slow) | r12 sign-off |
+| clock-pin slew, typical | at most 150 ps | 120 ps | r12 sign-off |
+| slew, capacitance, fanout | Liberty limits | met at every corner; worst SRAM input slew 0.120 ns against 0.595 ns | r12 sign-off |
+| idle to full-load standard-cell power | at most 15% | 13.6% (5.91 over 43.46 mW) | r12 own check |
+| static IR drop per rail | at most 3% | 0.073% (0.87 mV) | r12 sign-off |
+| DC current density | technology LEF | worst element at 20% | r12 own check |
+| LVS | clean, no waiver | clean | r12 sign-off |
+| DRC | clean, no waiver | clean on the filled GDS (sign-off deck, 2,702 s) | r12 sign-off |
+| metal density (kit rules) | 35% global on Metal1 to Metal5, windows 25% | not met: 12 rules, Metal1 to Metal5 at 23.0 to 32.3% global after fill (integration notes, Fill and density) | r12 `make fill-density` |
+| fill coupling (bound, grounded fill) | slack at least 0 | setup +0.030 ns (func slow), hold +0.015 ns (fast) | r12 `make fill-bound` |
+| equivalence, final netlist to synthesis and RTL | proved | proved (10,489 registers, 2,804 macro inputs) | r12 sign-off |
+| antennas | none | 0 | r12 sign-off |
+| cells | about 31,000 (62,000 ceiling) | 48,545 without buffers and ties (100,172 synthesized) | r12 synthesis |
 
 ## Status
 
@@ -51,20 +55,31 @@ Closed:
 - RTL of every unit, with the IHP and sky130 wrappers as the only difference between the builds;
 - self-checking testbench with twelve runs, passing on both builds with identical output;
   coverage 791 of 791 lines and 352 of 352 branches, mutants 29 of 30 and 17 of 20 caught;
+  `test=gains` checks GAIN writes landing in C - 4 (used by the update) and in C - 3 and later
+  (used from the next update), as the interface document now states;
 - constraints for `func` and `shift`, sign-off configuration, sky130 reference synthesis and the
   port table (`doc/port_table.rst`);
 - flow to GDS on the designed floorplan with the outline fixed as numbers: scan flip-flops and
   eight stitched chains, clock tree with the SRAMs clocked ahead of their registers and early
   port registers delayed toward the mean arrival, buffers at every SRAM input and on data nets
-  that spread over 400 um, routing with no DRC from the router, fill;
+  that spread over 400 um, routing with no DRC from the router, filler cells;
 - the flow's wire estimate calibrated on sign-off's extraction (`runs/r10_correlation.rst`);
 - post-route ECO rounds on sign-off's own extraction, repeated until clean, stalled or three
-  rounds (`make eco`, `flow/eco/rounds.py`);
-- hand-off views with a Liberty check against the block's own timing (`make views`, `views/`);
-- `make signoff` from a clean checkout (run r11, `runs/r11_make_signoff.rst`): SIGNOFF PASS on
-  every group of the command with `--record` (`runs/signoff.csv`), and every own check passed:
-  scan shift through 8 chains of 10,479 flip-flops, four-state reset on both netlists, insertion
-  delay, power ratio and current density; `signoff/pending` is empty;
+  rounds (`make eco-rounds`, `flow/eco/rounds.py`);
+- metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill outside the cells, in the GDS
+  that sign-off reads (`make fill`), with drc and lvs clean on it and a bound on its coupling
+  (`make fill-bound`);
+- hand-off views (`make views`, `views/`): early and late Liberty models with the block's 5%
+  derates, setup and hold tables over slew and clock-to-output tables over load, checked
+  against a separate derated timing session (`make check-liberty`); one plain SDC for each mode
+  and corner with the port budgets as numbers, checked without the sign-off installation
+  (`make check-sdc`); a netlist that keeps the antenna diodes; SPEF and GDS that repeat byte for
+  byte (`make views-repeat`);
+- `make signoff` from a clean checkout, twice with the same result (runs r11 and r12,
+  `runs/r11_make_signoff.rst`, `runs/r12_release_1_0_1.rst`): SIGNOFF PASS on every group of the
+  command with `--record` (`runs/signoff.csv`), and every own check passed: scan shift through
+  8 chains of 10,479 flip-flops, four-state reset on both netlists, insertion delay, power ratio
+  and current density; `signoff/pending` is empty;
 - the r08 to r09 regression at global routing, separated into its two changes
   (`runs/r09_regression_study.rst`).
 
@@ -73,36 +88,49 @@ Open:
   requirements' "about 31,000", because the combinational logic is about twice the estimate
   (specification, Size); it lies within the locked ceiling of 62,000 planned cells, and no logic
   was added or removed to move it;
+- density: after fill, Activ and Metal1 to TopMetal1 still miss the kit's global minimum and
+  Metal2 to Metal5 its window minimum (12 rules; Metal1 to Metal4 cannot be filled over the
+  memories, and gaps under 4 um between wires take no fill), so sign-off's density check stays
+  off; TopMetal2 is the chip's (integration notes, Fill and density);
+- the fill's coupling is outside sign-off's extraction, which reads the database; its bound
+  takes half the setup margin (+0.059 to +0.030 ns, `func` slow), and the hand-off SPEF and
+  models carry no fill;
 - the flow's global-route estimate still reads some register read paths as met that sign-off
-  puts at -0.46 ns (r11's base, `u_register_bridge.access_address` to
+  puts at -0.46 ns (r12's base, `u_register_bridge.access_address` to
   `u_control_registers.access_rdata`), whose drivers the flow's repair leaves at about 1.0 ns
   of slew; the ECO closes them by sizing. A tighter slew target for data nets and repair margins
   set from the measured spread were not tried;
 - the clock-tree nets that the global router detours (`runs/r09_regression_study.rst`): a layer
   range for clock nets and the trunk rule ahead of the branch balance were not tried;
 - two surviving mutants with the cases tried (correlator gate enable, `req_sync` in the ack
-  logic) and the cycle in which a GAIN write landing in C - 3 takes effect, which the interface
-  document does not fix (`doc/verification.rst`);
-- the Liberty models carry no on-chip variation (up to 0.18 ns optimistic at slow), and the slow
-  and typical models keep the latest clock-to-output (`doc/integration.rst`);
-- the GDS carries no metal fill and the sign-off deck did not check density; fill is left to the
-  chip.
+  logic), `doc/verification.rst`;
+- the timing models hold the signed-off clock slew (no table over it), the typical models and
+  the reset arcs are not compared by `make check-liberty`, and its clock-to-output reference
+  shares its tool with the model writer at every load but 20 fF (`doc/integration.rst`).
 
-The design is signed off: run r11 gave SIGNOFF PASS at its only level, and the own checks passed.
+The design is signed off: runs r11 and r12 gave SIGNOFF PASS at its only level, and the own
+checks passed.
 
 ## Release
 
-Release 1.0 is commit 35b904a. `signoff run signoff/pn_tracker.toml --release` on run r11's
-layout at that commit gave SIGNOFF PASS with nothing open (31 groups, the record within its
-tolerance of `runs/signoff.csv`). The release notes (`doc/release.rst`) list the views with
-their sizes and SHA-256 sums, the tools and kits, and the known limits. Every figure in the
-table above is from run r11; the open items above stay open in the release.
+Release 1.0.1 is the commit that adds its notes to `doc/release.rst`. It keeps release 1.0's layout and changes the hand-off views:
+derated early and late Liberty tables, plain SDCs, fill in the GDS, the antenna diodes in the
+netlist and views that repeat byte for byte, and it fixes the GAIN write cycle in the interface
+document. `signoff run signoff/pn_tracker.toml --release` on run r12's layout at commit a7405e7,
+whose flow, views and configuration the release keeps, gave SIGNOFF PASS with nothing open (31
+groups, record 17 of 17). The release notes (`doc/release.rst`) list what
+changed, the views with their sizes and SHA-256 sums, the density after fill and the known
+limits.
+
+Release 1.0 is commit 35b904a (run r11), whose notes are kept below those of 1.0.1.
 
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off and is installed on the
 machine, OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator 5, the IHP
-SG13G2 and sky130A process kits (`$PDK_ROOT`), and Python 3 with pytest.
+SG13G2 and sky130A process kits (`$PDK_ROOT`), KLayout with its Python module (`$PYTHON_EXE`)
+for the fill and the views, and Python 3 with pytest. `make check-sdc` runs its sessions in a
+mount namespace of their own (`unshare` of util-linux), which needs root.
 
 ## Use
 
@@ -126,11 +154,17 @@ Other targets:
 | `make eco` | one post-route repair round on a routed variant (`ECO_FROM`, default `base`) into `ECO_VARIANT` (default `eco`), on sign-off's extraction where `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` name it |
 | `make eco-rounds` | the ECO rounds of `make signoff` alone, skipped while their record is newer than their inputs |
 | `make views` | the hand-off views of the `eco` variant under `build/views`, then `check_views` and `check-liberty` |
-| `make check-liberty` | the Liberty models against the block's own boundary timing at slow and fast, in both modes |
+| `make fill` | metal, Activ and GatPoly fill into the eco variant's GDS (`build/fill/eco/pn_tracker.gds`, the GDS that sign-off reads) |
+| `make fill-density` | each layer's density before and after fill, and the kit's density deck on the filled GDS |
+| `make fill-bound` | the slack of both modes at slow and fast with the fill extracted as grounded wires |
+| `make check-liberty` | the early and late Liberty models against a separate derated timing session of the database, at slow and fast, in both modes |
+| `make check-sdc` | the plain SDCs of the views, read without the sign-off installation, against the flow's SDCs |
+| `make liberty-top` | a plain `sta` top that instantiates the block through its models, with its port figures |
+| `make views-repeat` | builds the fill and the views a second time and requires equal SHA-256 sums |
 | `make views-commit` | copies the small views into `views/` |
 | `make views-faults` | shows each view check failing on a damaged copy |
 | `make own-checks` | scan shift, four-state reset, insertion delay, power ratio, current density |
-| `make signoff` | everything from a clean checkout to GDS, ECO rounds (`eco_1`, `eco_2`, ...) judged on sign-off's extraction until slack and electrical pass, a round gains nothing or three have run (`eco` then links the best), the hand-off views, the sign-off command with `--record`, and the own checks; thread counts are fixed in the Makefile (8) so that a run repeats |
+| `make signoff` | everything from a clean checkout to GDS, ECO rounds (`eco_1`, `eco_2`, ...) judged on sign-off's extraction until slack and electrical pass, a round gains nothing or three have run (`eco` then links the best), the fill, the hand-off views, the sign-off command with `--record`, and the own checks; thread counts are fixed in the Makefile (8) so that a run repeats |
 | `make sky130-synth`, `make port-table` | the sky130 reference synthesis and the port table figures |
 
 `build/` holds every result and is never committed. A layout run reads the RTL again at its
@@ -144,7 +178,7 @@ last stage, so the checkout's RTL must stay unchanged until the run has ended.
 | `tb/` | testbench and the kit cell models for the project's own simulations |
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated scenarios and expected results |
-| `flow/` | flow configuration, hooks, floorplan and pin order, constraints |
+| `flow/` | flow configuration, hooks, floorplan and pin order, constraints; `flow/eco/` the ECO rounds, `flow/fill/` the fill, density and coupling bound, `flow/views/` the hand-off views |
 | `reference/sky130/` | sky130 reference synthesis |
 | `signoff/` | sign-off configuration and locked limits |
 | `views/` | the committed small hand-off views (generated by `make views`) |
