@@ -4,13 +4,14 @@ Releases
 Release 1.0.1
 -------------
 
-Release 1.0.1 of ``pn_tracker`` is the commit that adds this section. It keeps release 1.0's layout and RTL and
+Release 1.0.1 of ``pn_tracker`` is commit f0cd667. It keeps release 1.0's layout and RTL and
 changes the hand-off views so that the chip can use them as they are. Run r12 laid the design
 out again with ``make signoff`` from a clean checkout, and its databases came out byte for byte
 those of r11 (``runs/r12_release_1_0_1.rst``). ``signoff run signoff/pn_tracker.toml --release``
-on r12's layout at commit a7405e7, whose flow, views and configuration the release keeps (later
-commits change only documents and run records), gave SIGNOFF PASS with nothing open: 31 groups
-passed, levels and faults not applicable, record 17 of 17 (``build/signoff/release`` of r12).
+on r12's layout at commit f0cd667 gave SIGNOFF PASS with nothing open: 31 groups passed, levels
+and faults not applicable, ``rebuilt`` 21 of 21, ``record`` 17 of 17
+(``build/signoff/release_1_0_1`` of r12). A first ``--release`` run at commit a7405e7, which
+holds the same flow, views and configuration, had given the same verdict.
 
 What changed, and why:
 
@@ -35,7 +36,8 @@ What changed, and why:
   carries. Without them, timing from the views put an input up to 62 ps off.
 - **Repeatable views.** The SPEF's ``*DATE`` line is the Unix epoch, and the filled GDS is
   written without timestamps, so one database gives the same bytes. ``make views-repeat``
-  builds the fill and the views a second time and compares every sum.
+  builds the fill and the views a second time and compares every sum. In r12 the two builds gave
+  all 27 files with equal sizes and sums, the six above among them.
 - **GAIN write cycle.** The interface document now states that a GAIN write landing in C - 4 or
   earlier is used by its tone's update and one landing in C - 3 or later from the next update,
   and ``test=gains`` writes every tone in C - 3 as well.

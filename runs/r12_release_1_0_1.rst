@@ -142,14 +142,21 @@ SIGNOFF PASS with nothing open, 31 groups passed, levels and faults not applicab
 held the committed small views to r12's build (21 of 21), and ``record`` held the run to
 ``runs/signoff.csv`` (17 of 17). A release run leaves out the kit's extra DRC rules on a block
 of over 10,000 cells, so its drc took 1,140 s; density was not checked (``[decks] density`` is
-off). The commits after a7405e7 that make release 1.0.1 change documents and run records only.
+off). The commit that followed, f0cd667, changed documents and run records only, and
+``signoff run signoff/pn_tracker.toml --release --out build/signoff/release_1_0_1 -j 8`` at
+f0cd667 gave the same verdict (31 groups passed, ``rebuilt`` 21 of 21, ``record`` 17 of 17,
+drc 783 s and lvs 712 s, with the end of ``make views-repeat`` beside it). Release 1.0.1 is commit f0cd667.
 
 Views repeat
 ------------
 
 ``make views-repeat`` in r12 builds the fill and the views a second time from the same
 databases and compares every size and SHA-256 sum of ``views.txt``. Its second fill gave the
-same GDS (``cmp``, sum ``7b03d754...``).
+same GDS (``cmp``, sum ``7b03d754...``), and its second views build (``build/views/repeat``,
+``check_liberty``, ``check_sdc_views`` and ``check_views`` passing again) gave all 27 files of
+``views.txt`` with the same sizes and sums as the first: ``views-repeat: PASS, 27 files with
+equal sums in both builds``. It took about 65 min beside the sign-off runs (fill 16 min on one thread,
+views on four).
 
 The comparison of ``make views-repeat`` was seen to fail once, against release 1.0's
 ``views.txt`` of r11 (the GDS, ``pn_tracker.v`` and the SPEFs differ there).

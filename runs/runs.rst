@@ -139,3 +139,30 @@ not produce the figure.
      - 0 (router and sign-off deck, filled GDS); LVS clean
      - 1.26
      - ``r12_release_1_0_1.rst``
+
+Repeat of r11 by r12
+--------------------
+
+r12 ran ``make signoff`` from a clean checkout at the flow of r11, for release 1.0.1. Its base
+and ECO-round figures on sign-off's extraction equal r11's, and so do the databases, byte for
+byte (``runs/r12_release_1_0_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - r11 setup, hold (ns)
+     - r12 setup, hold (ns)
+     - ``6_final.odb`` equal
+   * - base
+     - -0.462, +0.016
+     - -0.462, +0.016
+     - yes
+   * - eco_1
+     - -0.072, -0.002
+     - -0.072, -0.002
+     - yes
+   * - eco_2 (signed off)
+     - +0.059, +0.016
+     - +0.059, +0.016
+     - yes

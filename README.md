@@ -109,18 +109,17 @@ Open:
   shares its tool with the model writer at every load but 20 fF (`doc/integration.rst`).
 
 The design is signed off: runs r11 and r12 gave SIGNOFF PASS at its only level, and the own
-checks passed.
+checks passed. The figures in this README come from commit f0cd667 and run r12.
 
 ## Release
 
-Release 1.0.1 is the commit that adds its notes to `doc/release.rst`. It keeps release 1.0's layout and changes the hand-off views:
+Release 1.0.1 is commit f0cd667. It keeps release 1.0's layout and changes the hand-off views:
 derated early and late Liberty tables, plain SDCs, fill in the GDS, the antenna diodes in the
 netlist and views that repeat byte for byte, and it fixes the GAIN write cycle in the interface
-document. `signoff run signoff/pn_tracker.toml --release` on run r12's layout at commit a7405e7,
-whose flow, views and configuration the release keeps, gave SIGNOFF PASS with nothing open (31
-groups, record 17 of 17). The release notes (`doc/release.rst`) list what
-changed, the views with their sizes and SHA-256 sums, the density after fill and the known
-limits.
+document. `signoff run signoff/pn_tracker.toml --release` on run r12's layout at that commit gave
+SIGNOFF PASS with nothing open (31 groups, rebuilt 21 of 21, record 17 of 17). The release
+notes (`doc/release.rst`) list what changed, the views with their sizes and SHA-256 sums, the
+density after fill and the known limits.
 
 Release 1.0 is commit 35b904a (run r11), whose notes are kept below those of 1.0.1.
 
