@@ -85,7 +85,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Flops become scan flops right after the floorplan, ahead of the grid step,
 # whose global_connect then ties their supplies. After global placement they
 # are stitched into eight chains by location and scan_en is buffered. The
-# synchronizer stages stay plain flops.
+# synchronizer stages stay plain flops. The spare clusters go in after the
+# stitching, so that no chain holds a spare flop.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
