@@ -36,6 +36,18 @@ REG_CHAIN = 7                # the clk_reg chain; the others share the clk_core 
 MEAN_HOP = 50.0              # um between chain neighbours, on average, for an order by location
 SYNCHRONIZER = re.compile(r"^(u_\w+[./]u_sync_\w+|u_reset_\w+)[./]stage[12]_reg$")
 
+# Spare cells section of the specification
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+SPARE_REACH = 250.0          # um, Manhattan, from every standard cell to a cluster
+SPARE_SHARE = (0.01, 0.02)   # of the standard-cell area
+SPARE_GATES = {"inv_1": "sg13g2_inv_1", "inv_4": "sg13g2_inv_4", "buf_1": "sg13g2_buf_1",
+               "buf_4": "sg13g2_buf_4", "nand2_1": "sg13g2_nand2_1", "nor2_1": "sg13g2_nor2_1",
+               "a21oi_1": "sg13g2_a21oi_1", "o21ai_1": "sg13g2_o21ai_1",
+               "mux2_1": "sg13g2_mux2_1", "xor2_1": "sg13g2_xor2_1",
+               "tie_low": "sg13g2_tielo", "tie_high": "sg13g2_tiehi"}
+SPARE_CLOCKED = {"gate": "sg13g2_slgcp_1", "flop_0": "sg13g2_sdfrbp_1", "flop_1": "sg13g2_sdfrbp_1"}
+FILLER = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+
 
 class Report:
     def __init__(self):
@@ -435,7 +447,7 @@ def check_scan(report, block):
     scan, plain, synchronizer, unconnected = [], [], [], []
     for inst in block.getInsts():
         flop = FLOP.match(inst.getMaster().getName())
-        if not flop:
+        if not flop or SPARE.match(inst.getName()):
             continue
         if SYNCHRONIZER.match(inst.getName()):
             synchronizer.append(inst.getName())
@@ -528,7 +540,8 @@ def trace_chain(report, block, index, limit):
 
 def check_chains(report, block, enable_nets):
     scan = {inst.getName() for inst in block.getInsts()
-            if (flop := FLOP.match(inst.getMaster().getName())) and flop.group(1)}
+            if (flop := FLOP.match(inst.getMaster().getName())) and flop.group(1)
+            and not SPARE.match(inst.getName())}
     core = clock_domain(block, "clk_core")
     host = clock_domain(block, "clk_reg")
     report.check(scan <= core | host, f"{len(scan - core - host)} scan flops on neither clock")
@@ -560,13 +573,139 @@ def check_chains(report, block, enable_nets):
                  f"more than {MEAN_HOP:.0f}: the chains are not ordered by location")
     print(f"scan chain mean hop {mean_hop:.1f} um, longest {microns(block, max(hops)):.0f} um")
 
-    gates = [inst for inst in block.getInsts() if CLOCK_GATE.match(inst.getMaster().getName())]
+    gates = [inst for inst in block.getInsts() if CLOCK_GATE.match(inst.getMaster().getName())
+             and not SPARE.match(inst.getName())]
     report.check(gates, "no clock gates")
     open_gates = [inst.getName() for inst in gates if inst.findITerm("SCE").getNet() is None
                   or inst.findITerm("SCE").getNet().getName() not in enable_nets]
     report.check(not open_gates, f"{len(open_gates)} clock gates with SCE off the scan_en tree, "
                  f"e.g. {open_gates[:3]}")
     return [len(chain) for chain in chains]
+
+
+def clock_loads(net):
+    """Flop clock pins that a net reaches through clock buffers."""
+    flops, pending, seen = set(), [net], set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal():
+                continue
+            if FLOP.match(inst.getMaster().getName()):
+                if iterm.getMTerm().getName() == "CLK":
+                    flops.add(inst.getName())
+            elif REPEATER.match(inst.getMaster().getName()) or "inv" in inst.getMaster().getName():
+                pending.extend(output.getNet() for output in inst.getITerms() if output.isOutputSignal())
+    return flops
+
+
+def net_name(iterm):
+    return iterm.getNet().getName() if iterm is not None and iterm.getNet() is not None else None
+
+
+def check_spares(report, block):
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            clusters.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+    if not report.check(clusters, "no spare clusters"):
+        return None
+
+    core_domain = clock_domain(block, "clk_core")
+    host_domain = clock_domain(block, "clk_reg")
+    centres, host_centres = [], []
+    spare_area = 0
+    for number, cells in sorted(clusters.items()):
+        name = f"spare_{number}"
+        wanted = dict(SPARE_GATES)
+        wanted.update({f"core_{kind}": master for kind, master in SPARE_CLOCKED.items()})
+        host_pair = any(kind.startswith("reg_") for kind in cells)
+        if host_pair:
+            wanted.update({f"reg_{kind}": master for kind, master in SPARE_CLOCKED.items()})
+        kinds = {kind: cell.getMaster().getName() for kind, cell in cells.items()}
+        if not report.check(kinds == wanted, f"{name} holds {sorted(kinds.items())}, not the "
+                            f"cluster's cells {sorted(wanted.items())}"):
+            continue
+
+        low = net_name(cells["tie_low"].findITerm("L_LO"))
+        high = net_name(cells["tie_high"].findITerm("L_HI"))
+        report.check(low is not None and high is not None and low != high,
+                     f"{name} has no separate tie-low and tie-high nets")
+        for kind in SPARE_GATES:
+            cell = cells[kind]
+            report.check(cell.isDoNotTouch(), f"{cell.getName()} is not dont_touch")
+            if kind.startswith("tie_"):
+                continue
+            for iterm in cell.getITerms():
+                if iterm.getSigType() != "SIGNAL":
+                    continue
+                if iterm.isInputSignal():
+                    report.check(net_name(iterm) == low,
+                                 f"{cell.getName()}/{iterm.getMTerm().getName()} not on {name}'s tie-low")
+                elif iterm.isOutputSignal():
+                    report.check(iterm.getNet() is None,
+                                 f"{cell.getName()}/{iterm.getMTerm().getName()} is connected")
+
+        for prefix, domain in (("core", core_domain), ("reg", host_domain)):
+            if prefix == "reg" and not host_pair:
+                continue
+            gate = cells[f"{prefix}_gate"]
+            report.check(net_name(gate.findITerm("GATE")) == low and net_name(gate.findITerm("SCE")) == low,
+                         f"{gate.getName()} enable is not tied low")
+            flops = [cells[f"{prefix}_flop_0"], cells[f"{prefix}_flop_1"]]
+            report.check(clock_loads(gate.findITerm("GCLK").getNet()) == {f.getName() for f in flops},
+                         f"{gate.getName()} does not clock exactly its two spare flops")
+            for flop in flops:
+                report.check(all(net_name(flop.findITerm(pin)) == low for pin in ("D", "SCD", "SCE"))
+                             and net_name(flop.findITerm("RESET_B")) == high,
+                             f"{flop.getName()} data, scan or reset pins not tied")
+                report.check(flop.getName() in domain, f"{flop.getName()} is not clocked from "
+                             f"{'clk_core' if prefix == 'core' else 'clk_reg'}")
+
+        boxes = [box_um(block, cell.getBBox()) for cell in cells.values()]
+        report.check(all(cell.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED") for cell in cells.values()),
+                     f"{name} is not fixed in place")
+        centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                  (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        centres.append(centre)
+        if host_pair:
+            host_centres.append(centre)
+        spare_area += sum(cell.getMaster().getWidth() * cell.getMaster().getHeight()
+                          for cell in cells.values())
+
+    farthest, farthest_cell, cell_area = 0.0, None, 0
+    host_farthest = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() != "CORE" or FILLER.match(master.getName()):
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+        if SPARE.match(inst.getName()):
+            continue
+        box = box_um(block, inst.getBBox())
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if distance > farthest:
+            farthest, farthest_cell = distance, inst.getName()
+        if inst.getName() in host_domain and host_centres:
+            host_farthest = max(host_farthest, min(abs(x - cx) + abs(y - cy) for cx, cy in host_centres))
+    report.check(farthest <= SPARE_REACH, f"{farthest_cell} is {farthest:.0f} um from the nearest spare "
+                 f"cluster, more than {SPARE_REACH:.0f}")
+    report.check(host_centres and host_farthest <= SPARE_REACH,
+                 f"a clk_reg flop is {host_farthest:.0f} um from the nearest cluster with clk_reg spares")
+    um2 = block.getDbUnitsPerMicron() ** 2
+    share = spare_area / cell_area if cell_area else 0.0
+    report.check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"spares are {100 * share:.2f}% of the standard-cell area, outside "
+                 f"{100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%")
+    return (f"spare clusters {len(clusters)} ({len(host_centres)} with clk_reg flops), "
+            f"{spare_area / um2:.0f} um2, {100 * share:.2f}% of the standard-cell area, "
+            f"farthest cell {farthest:.0f} um")
 
 
 def run(args):
@@ -597,6 +736,7 @@ def run(args):
     utilization = check_placement(report, block, core)
     scan_count, synchronizer_count, enable_nets = check_scan(report, block)
     chain_lengths = check_chains(report, block, enable_nets)
+    spares = check_spares(report, block)
 
     for message in report.failures:
         print(f"FAIL {message}")
@@ -606,6 +746,8 @@ def run(args):
         print(f"placed utilization {utilization:.3f}")
     print(f"scan flops {scan_count}, synchronizer stages {synchronizer_count}")
     print(f"scan chain lengths {chain_lengths}")
+    if spares is not None:
+        print(spares)
     verdict = "PASS" if not report.failures else "FAIL"
     print(f"check_floorplan: {verdict}, {report.passed} passed, {len(report.failures)} failed, "
           f"{len(report.skipped)} skipped ({os.path.basename(args.odb)})")
