@@ -10,6 +10,8 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # CLOCK TREE BELOW A GATE
+# Spare flops sit behind clock gates whose enable is tied off, so the timer
+# gives their clock pins no arrival. They are left out of the register pins.
 proc clock_subtree {root} {
   set nets {}
   set register_pins {}
@@ -25,7 +27,9 @@ proc clock_subtree {root} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^sg13g2_s?df} $master]} {
-        lappend register_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![string match spare_* [$inst getName]]} {
+          lappend register_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
       } elseif {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
