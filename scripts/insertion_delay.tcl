@@ -124,8 +124,14 @@ foreach kind {flops "clock gates" "SRAM clocks"} {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 puts [format "insertion-delay: clk_core latest %.3f ns at %s" $worst $worst_pin]
-if {[llength $unclocked] > 0} {
-  puts "insertion-delay: [llength $unclocked] sinks carry no clock, first [lindex $unclocked 0]"
+# Spare flops sit behind clock gates with their enable tied off, so they carry no clock.
+set spares [lsearch -all -inline -glob $unclocked spare_*]
+set others [lsearch -all -inline -not -glob $unclocked spare_*]
+if {[llength $spares] > 0} {
+  puts "insertion-delay: [llength $spares] spare flop clock pins carry no clock (gates tied off)"
+}
+if {[llength $others] > 0} {
+  puts "insertion-delay: [llength $others] sinks carry no clock, first [lindex $others 0]"
 }
 
 # PORT REGISTERS
