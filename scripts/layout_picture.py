@@ -20,12 +20,16 @@ SRAM_LEF = "ihp-sg13g2/libs.ref/sg13g2_sram/lef/{cell}.lef"
 # pins are left out, since at 2 um a pixel they would cover the rows.
 MACRO_LAYER = kdb.LayerInfo(1000, 0, "MACRO")
 DIE_LAYER = kdb.LayerInfo(1001, 0, "DIE")
+SPARE_LAYER = kdb.LayerInfo(1002, 0, "SPARE")
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_MARGIN = 8.0           # um round each cluster, so that it shows at 2 um a pixel
 STYLE = [
     # layer            fill      frame     dither  width
     ("DIE",            0xffffff, 0x000000, 1,      1),
     ("OUTLINE",        0x7f9fdf, 0x4a6fbf, 0,      0),
     ("PLACEMENT_BLK",  0xffffff, 0x9a9a9a, 1,      1),
     ("MACRO",          0xe0b050, 0x906010, 0,      2),
+    ("SPARE",          0xd02020, 0xa00000, 0,      1),
     ("Metal5",         0xe8b0b0, 0xe8b0b0, 0,      0),
     ("TopMetal1",      0xa8d8a8, 0xa8d8a8, 0,      0),
     ("Metal2.PIN",     0x000000, 0x000000, 0,      1),
@@ -99,6 +103,7 @@ def main():
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE"
     config.produce_via_geometry = False
+    config.instance_property_name = 1
     options = kdb.LoadLayoutOptions()
     options.lefdef_config = config
 
@@ -125,10 +130,23 @@ def main():
     if macros == 0:
         raise SystemExit("layout_picture: no macro in the layout")
 
+    # Spare clusters, one box each round their cells.
+    clusters = {}
+    for inst in top.each_inst():
+        match = SPARE.match(str(inst.property(1)))
+        if match:
+            box = clusters.get(match.group(1), kdb.Box())
+            clusters[match.group(1)] = box + inst.bbox()
+    margin = round(SPARE_MARGIN / layout.dbu)
+    for box in clusters.values():
+        top.shapes(layout.layer(SPARE_LAYER)).insert(box.enlarged(margin, margin))
+
     # LAYERS
     view.clear_layers()
     for name, fill, frame, dither, width in STYLE:
         found = [i for i in layout.layer_indexes() if layout.get_info(i).name == name]
+        if not found and name == "SPARE":
+            continue
         if not found:
             raise SystemExit(f"layout_picture: no layer {name} in the layout")
         info = layout.get_info(found[0])
@@ -153,7 +171,8 @@ def main():
     view.save_image_with_options(args.out, args.width, height, 0, 3)
     os.remove(def_path)
     print(f"layout_picture: wrote {args.out} ({args.width} x {height} px, "
-          f"die {die.width():.0f} x {die.height():.0f} um, {macros} macros)")
+          f"die {die.width():.0f} x {die.height():.0f} um, {macros} macros, "
+          f"{len(clusters)} spare clusters)")
     return 0
 
 
