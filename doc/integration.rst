@@ -348,15 +348,26 @@ Coupling to the fill
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off extracts its parasitics from the database (``files.odb``), which holds no fill, so its
-timing does not see the capacitance that the fill adds. ``make fill-bound`` bounds it. It adds
-the GDS's metal fill to a copy of the database as the shapes of a grounded special net, extracts
-that copy with sign-off's rules (the kit's ``IHP_rcx_patterns.rules``, the same via and contact
+timing does not see the capacitance that the fill adds. The database can hold the fill in two
+forms, and sign-off's extraction counts only one of them. We added the 194,073 metal fill boxes
+of r12's filled GDS to copies of r12's database and ran sign-off's timing group on each copy:
+
+- As ``dbFill`` shapes, the fill reaches sign-off's layout but not its extraction. The SPEFs of
+  all three corners equal those of r12's sign-off below the ``*DATE`` line (488,447 wires, 606,688
+  coupling capacitors), and so does every slack.
+- As the wires of a grounded special net, the fill is extracted (682,520 wires, 590,084 coupling
+  capacitors). The SPEF equals the one with fill of ``make fill-bound`` below the ``*DATE`` line,
+  and the slacks are those in the table below.
+
+``make fill-bound`` bounds the fill's effect without changing the database. It adds the GDS's
+metal fill to a copy of the database as the shapes of a grounded special net, extracts that copy
+with sign-off's rules (the kit's ``IHP_rcx_patterns.rules``, the same via and contact
 resistances, capacitance scaled by 1.12 at the slow and 0.88 at the fast corner) and times both
-modes at both corners, with the block's SDC and its 5% derates, once with the extraction
-without fill and once with it. A grounded shape adds at least as much capacitance as the same
-shape floating, so the difference is an upper bound for the fill's effect on delay through
-capacitance. The fill adds 16.0 pF to the 663.5 pF of wire capacitance (2.4%, nominal), at most
-0.062 pF on one net.
+modes at both corners, with the block's SDC and its 5% derates, once with the extraction without
+fill and once with it. The fill is floating in silicon. A grounded shape adds at least as much
+capacitance as the same shape floating, so the difference is an upper bound for the fill's
+effect on delay through capacitance. The fill adds 16.0 pF to the 663.5 pF of wire capacitance
+(2.4%, nominal), at most 0.062 pF on one net (``test_mode``).
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +385,15 @@ capacitance. The fill adds 16.0 pF to the 663.5 pF of wire capacitance (2.4%, no
      - +0.0773
      - +0.0764
    * - ``func``
+     - typical
+     - +3.2106
+     - +3.2093
+     - +0.0419
+     - +0.0402
+   * - ``func``
      - fast
-     - +3.4705
-     - +3.4711
+     - +3.4335
+     - +3.4330
      - +0.0158
      - +0.0150
    * - ``shift``
@@ -386,22 +403,34 @@ capacitance. The fill adds 16.0 pF to the 663.5 pF of wire capacitance (2.4%, no
      - +0.0773
      - +0.0765
    * - ``shift``
+     - typical
+     - +5.1899
+     - +5.1745
+     - +0.0419
+     - +0.0402
+   * - ``shift``
      - fast
      - +6.3476
      - +6.3385
      - +0.0158
      - +0.0151
 
-The figures come from ``make fill-bound`` on r11's layout and its fill (271 s on one thread).
-Its extraction without fill is the same as sign-off's SPEF of r11 but for the header lines, and
-gives sign-off's slacks. Every slack stays positive with the bound. The worst setup path
+The figures come from sign-off's timing group on r12's database with the fill as a grounded net
+and, without fill, from r12's sign-off. ``make fill-bound`` on r12 gives the same figures at slow
+and fast, except ``func`` setup at fast, where its own session reports +3.4705 and +3.4711 ns.
+That difference lies in the session and not in the extraction, and it has not been traced.
+Every slack stays positive with the bound, and every one of them is lower with the fill, hold
+included, because the clock trees take the fill as well as the data paths. The worst setup path
 (``u_correlator.previous[33]`` to ``u_correlator.acc_write_data[85]``, ``func``, slow) keeps
 0.030 ns of its 0.059 ns, and the worst hold path (``u_gain_table.storage[2918]`` to
-``u_gain_table.storage[4095]``, fast) keeps 0.015 ns of its 0.016 ns. The bound does not cover a change in coupling between signal
-nets through floating fill (the extraction with fill holds 590,084 coupling capacitors against
-606,688 without), nor the memories' own timing, whose models know nothing of the Metal5 and
-TopMetal1 fill over them. The hand-off SPEFs and timing models carry no fill either, and the top
-should allow for the same loss on the block's boundary paths.
+``u_gain_table.storage[4095]``, fast) keeps 0.015 ns of its 0.016 ns. The bound does not cover
+a change in coupling between signal nets through floating fill (the extraction with fill holds
+fewer coupling capacitors than the one without), nor the memories' own timing, whose models know
+nothing of the Metal5 and TopMetal1 fill over them.
+
+The hand-off views carry both extractions. A flat chip analysis reads the fill SPEF for setup
+and times hold with both SPEFs, and the top's timing models bound both checks (section
+Parasitics under Hand-off views).
 
 Repeatable GDS
 ~~~~~~~~~~~~~~
@@ -497,6 +526,9 @@ come from builds on r11's database, which r12 repeated with equal results and su
    * - ``pn_tracker_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics at maximum, nominal and minimum capacitance
      - no
+   * - ``pn_tracker_slow_fill.spef``, ``_typ_fill.spef``, ``_fast_fill.spef``
+     - the same with the metal fill as a grounded net
+     - no
    * - ``pn_tracker_MODE_CORNER.sdc``
      - constraints of one mode at one corner, with the port budgets as numbers
      - yes
@@ -538,9 +570,40 @@ the mode's SDC sets:
 - ``pn_tracker_MODE_CORNER_early.lib`` is the early model, for min analysis. Its
   clock-to-output tables give the earliest arrival.
 
-Both hold the same setup and hold arcs, which already contain the derated data and clock paths
-inside the block. A top reads the pair of each corner as the minimum and maximum library, for
-example in OpenSTA:
+Both models are built from two extractions of the block, the plain SPEF of the corner and the
+fill SPEF (section Parasitics), which bound the fill's effect from below and above. Each table
+point takes the bounding figure of the two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - late model
+     - early model
+   * - setup and hold
+     - greater requirement
+     - greater requirement
+   * - clock to output
+     - later arrival
+     - earlier arrival
+   * - ``max_clock_tree_path``, ``min_clock_tree_path``
+     - longer maximum, shorter minimum
+     - longer maximum, shorter minimum
+   * - pin capacitance (holds the port net)
+     - greater
+     - smaller
+
+Hold is checked in the early analysis, and the data that may change earliest is bounded by the
+greater hold requirement, so both models hold the same setup and hold arcs. These already contain
+the derated data and clock paths inside the block.
+
+The fill moves the boundary figures by more than the models' tolerance. At the signed-off slews
+and 20 fF on r12's layout, the fill SPEF raises the setup requirement of ``chan_a_q[4]`` by
+40.4 ps at slow, lowers its hold requirement by 35.1 ps and delays the clock to output of
+``reg_rdata[6]`` by 22.3 ps. The scan ports move most (``scan_in[1]`` setup by 102.3 ps,
+``scan_out[7]`` by 111.4 ps), and the fast corner sees about a third of each.
+
+A top reads the pair of each corner as the minimum and maximum library, for example in OpenSTA:
 
 .. code-block:: tcl
 
@@ -604,7 +667,9 @@ make target writes into ``build/views/VARIANT/model``:
   the derates, and each output's earliest and latest arrival with the derates, without load and
   at each load of its table.
 
-``flow/views/liberty_tables.py`` builds the two models from these. Each setup and hold table
+Every session runs once on the plain SPEF and once on the fill SPEF of its corner, each with
+the input slews of its own SPEF. ``flow/views/liberty_tables.py`` builds the two models from
+these, first for each extraction and then merged point by point as above. Each setup and hold table
 is moved by the derates' effect at the signed-off slew, and its change along the slew is scaled
 by 1.05 (setup) or 0.95 (hold), since that change is delay of the input's data path. Each
 clock-to-output table is moved to the derated arrival at each of its loads. The written table
@@ -623,7 +688,9 @@ of the block, sets the top's own 5% derates and 1.0 on the instance, and times t
 of ``chan_a_i[0]`` and the clock-to-output of ``irq_lock`` at every slew and load of the
 reference below. On r11's layout the top's figures agree with the block's derated timing within
 0.8 ps at slow and 0.4 ps at fast, the earliest clock-to-output coming from the early model
-(28 figures at each corner). The target reports the figures and sets no limit of its own.
+(28 figures at each corner). With the models of both extractions on r12's layout, held to the
+bounding figures of the two, the agreement is the same (0.8 ps at slow, 0.4 ps at fast). The
+target reports the figures and sets no limit of its own.
 
 Parasitics
 ~~~~~~~~~~
@@ -634,7 +701,7 @@ capacitance scaled by 1.12 and 0.88 and the resistance unchanged. The slow and f
 made the same way, with ``adjust_rc`` on every ground and coupling capacitance of one nominal
 extraction. The typical SPEF equals the flow's ``6_final.spef`` (663.5 pF of wire capacitance
 on r11's layout), and below its header lines it equals sign-off's own typical extraction of r11
-byte for byte. Neither carries the fill (see Coupling to the fill).
+byte for byte. These plain SPEFs carry no fill.
 
 ``write_spef`` puts the time of writing into the ``*DATE`` line. We replace it with the Unix
 epoch in the tool's own format (``*DATE "00:00:00 Thursday January 01, 1970"``), so one database
@@ -654,6 +721,55 @@ database in a row gave identical files at all three corners:
      - ``f3a97ec3be0e073d8d3a7c57c9260be8058c1a948c5684fe3dbc614510af4dc7``
 
 Apart from the ``*DATE`` line, these files are also byte for byte those of r11's own views.
+
+The fill SPEFs (``pn_tracker_slow_fill.spef``, ``_typ_fill.spef`` and ``_fast_fill.spef``) are the
+same extraction with the metal fill of ``pn_tracker.gds`` added to the database as the wires of
+a grounded special net (``FILL_GROUND``), in the way that ``make fill-bound`` adds it. The net
+has no pins and is not written to the SPEF, so each signal net carries its capacitance to the
+fill as capacitance to ground. The fill is floating in silicon, and a grounded shape adds at
+least as much capacitance as the same shape floating, so the plain SPEF is the lower and the
+fill SPEF the upper bound of each net's capacitance (r12's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - wire capacitance, plain SPEF (pF)
+     - wire capacitance, fill SPEF (pF)
+   * - slow
+     - 743.1
+     - 761.1
+   * - typical
+     - 663.5
+     - 679.5
+   * - fast
+     - 583.9
+     - 598.0
+
+A flat chip analysis reads the two SPEFs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SPEF of the block
+     - reason
+   * - setup (max analysis)
+     - fill SPEF
+     - on r12's layout every setup slack of the block is lower with the fill. A chip path whose
+       capture clock in the block gains more from the fill than its data is bounded only by
+       timing both, as for hold.
+   * - hold (min analysis)
+     - both, in one run each, and the smaller slack counts
+     - the fill slows the clock trees as well as the data, and on r12's layout every hold slack
+       of the block is lower with the fill (section Coupling to the fill)
+
+A top that uses the timing models needs no choice, since the models already bound both.
+
+The fill SPEFs are written with the same fixed ``*DATE`` line. A second extraction of r12's
+database with its fill gave the same bytes at slow (SHA-256
+``0638587baf5a91d45aaa5eeceea1bc3b9781262bc7d8f1c9fe5cfc1292408a2d``), and the plain SPEFs stay
+those of r12's own views byte for byte (typical and fast compared).
 
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,10 +876,10 @@ sums.
 
 ``make check-liberty`` holds the ``func`` and ``shift`` models at the slow and fast corners to
 the block's own derated timing on its boundary. The reference comes from an OpenROAD session of
-its own (``flow/views/boundary_timing.tcl``) for each mode and corner, which does not use the
-models or their figures. It reads the routed database with that corner's SPEF and the mode's SDC
-without its driving cells, loads and port delays, so the derates, case analysis and exceptions
-are those of sign-off. Every boundary port is then timed from or to its clock's rising edge at
+its own (``flow/views/boundary_timing.tcl``) for each mode, corner and extraction, which does not
+use the models or their figures. It reads the routed database with that corner's plain or fill
+SPEF and the mode's SDC without its driving cells, loads and port delays, so the derates, case
+analysis and exceptions are those of sign-off. Every boundary port is then timed from or to its clock's rising edge at
 the port, with no delay outside and no clock uncertainty, and each figure follows from the slack
 of the check that the top will time:
 
@@ -786,8 +902,10 @@ of the check that the top will time:
      - hold slack
      - as for the latest
 
-Setup and hold are compared in both models, the latest clock to output in the late model and
-the earliest in the early one. The model's figure is read from its table at the same slew or
+At each point the reference takes the bounding figure of the two extractions, as the models do:
+the greater setup and hold requirement, the later latest and the earlier earliest clock to
+output. A point timed in one extraction only fails the check. Setup and hold are compared in
+both models, the latest clock to output in the late model and the earliest in the early one. The model's figure is read from its table at the same slew or
 load, the load counting the pin's own capacitance. A figure passes within 10 ps or 1%, whichever
 is larger. The check also fails when a setup or hold table is a scalar, when a compared table
 was not timed at its least and greatest index and at the signed-off point, or when a model arc
@@ -820,7 +938,17 @@ slack. Only the figures at 20 fF fall between the table's loads.
 ``make views-faults`` shows each check failing on a damaged copy: an abstract with a TopMetal2
 obstruction, a late model with one setup arc of ``chan_a_i[0]`` moved by 100 ps, a ``func``
 model pair at the fast corner built with the clock-to-output arc of ``irq_lock`` left without
-its derates, and a database with chain 3 cut at its 100th flip-flop.
+its derates, an early ``func`` model at the slow corner built from the fill extraction alone,
+and a database with chain 3 cut at its 100th flip-flop.
+
+With the two extractions, the merged models of r12's layout agree with the bounding figures
+within 1.2 ps (setup), 2.9 ps (hold) and 7.4 ps (clock to output of ``reg_rdata[27]`` at 20 fF,
+slow), on 14,432 figures in both modes at slow and fast. The clock-to-output figure was 5.6 ps
+with the plain extraction alone. The extractions themselves differ by up to 115 ps at slow
+(``scan_out[7]`` at 0.6 pF), so the check sees which one a model follows. The early model built
+from the fill extraction alone fails on 616 figures: 181 clock-to-output, 370 setup and 65 hold
+figures, for example ``scan_out[7]`` 101.7 ps late at 0.6 pF and the hold of ``scan_in[0]``
+52.1 ps short, while the late model passes.
 
 ``make check-sdc`` runs within ``make views`` and holds the hand-off SDCs to the flow's. For each
 mode and corner, two sessions read its SDC without the sign-off installation: the helper's folder is covered by an empty one in a mount namespace of the

@@ -85,6 +85,25 @@ $(VIEWS_DIR)/pn_tracker_%.spef: $(VIEWS_ODB) flow/views/extract.tcl flow/views/s
 	set -o pipefail; $(PYTHON) flow/views/spef_date.py --date "$(VIEWS_SPEF_DATE)" $@.new | tee -a $(VIEWS_LOGS)/extract_$*.log
 	mv $@.new $@
 
+# PARASITICS WITH FILL
+# The fill is drawn in the GDS alone. The fill SPEFs are the same extraction
+# with the filled GDS's metal fill added to the database as a grounded special
+# net (extract.tcl). A grounded shape adds at least as much capacitance as the
+# same shape floating, so the plain SPEF is the lower and the fill SPEF the
+# upper bound of the fill's effect.
+VIEWS_LARGE += pn_tracker_slow_fill.spef pn_tracker_typ_fill.spef pn_tracker_fast_fill.spef
+
+$(VIEWS_MODEL)/fill_boxes.txt: $(VIEWS_DIR)/pn_tracker.gds flow/fill/fill_boxes.py | $(VIEWS_MODEL)
+	$(or $(PYTHON_EXE),$(PYTHON)) flow/fill/fill_boxes.py --gds $< --top pn_tracker --out $@
+
+$(VIEWS_DIR)/pn_tracker_%_fill.spef: $(VIEWS_ODB) $(VIEWS_MODEL)/fill_boxes.txt flow/views/extract.tcl \
+		flow/views/spef_date.py | $(VIEWS_LOGS)
+	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+		VIEWS_FILL_BOXES=$(VIEWS_MODEL)/fill_boxes.txt VIEWS_CAP_FACTOR=$(VIEWS_CAP_$*) VIEWS_OUT=$@.new \
+		$(VIEWS_OPENROAD) flow/views/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract_$*_fill.log
+	set -o pipefail; $(PYTHON) flow/views/spef_date.py --date "$(VIEWS_SPEF_DATE)" $@.new | tee -a $(VIEWS_LOGS)/extract_$*_fill.log
+	mv $@.new $@
+
 # TIMING MODELS
 # write_timing_model counts an input's driving cell into every arc, the clock
 # ports' included, and the top adds its own drivers on the pins. It also sets
@@ -115,34 +134,60 @@ $(VIEWS_MODEL)/pn_tracker_%_boundary.sdc: flow/constraints/pn_tracker_%.sdc flow
 	$(PYTHON) flow/views/model_sdc.py --sdc $< --out $@ \
 		--without set_driving_cell set_load set_input_delay set_output_delay
 
-# the written models and derate figures of a mode and corner, and the tables made from them
-views_written = $(VIEWS_MODEL)/written_$(1)_$(2)
+# Every session runs once on the plain SPEF and once on the fill SPEF of its
+# corner, with the input slews of that SPEF. On each table point both models
+# take the greater setup and hold requirement of the two sessions, the late
+# model the later and the early model the earlier clock-to-output arrival
+# (liberty_tables.py). Hold is checked in the early analysis, and the greater
+# hold requirement is its bound.
+VIEWS_EXTRACTIONS = plain fill
+views_suffix = $(if $(filter fill,$(1)),_fill)
+views_spef = $(VIEWS_DIR)/pn_tracker_$(call views_rc,$(1))$(call views_suffix,$(2)).spef
+
+# the written models and derate figures of a mode, corner and extraction, and the tables made from them
+views_written = $(VIEWS_MODEL)/written$(call views_suffix,$(3))_$(1)_$(2)
+views_slews = $(VIEWS_MODEL)/slews$(call views_suffix,$(3))_$(1)_$(2).tcl
+views_boundary = $(VIEWS_MODEL)/boundary$(call views_suffix,$(3))_$(1)_$(2).csv
+views_references = $(foreach extraction,$(VIEWS_EXTRACTIONS),$(call views_boundary,$(1),$(2),$(extraction)))
 views_slew_models = $(foreach index,$(shell seq 0 $(words $(wordlist 2,99,$(VIEWS_DATA_SLEWS)))),\
-	$(call views_written,$(1),$(2)).lib.slew$(index))
-views_tables = $(PYTHON) flow/views/liberty_tables.py --written $(call views_written,$(1),$(2)).lib \
-	--slew-models $(call views_slew_models,$(1),$(2)) --slews $(VIEWS_DATA_SLEWS) \
-	--derates $(call views_written,$(1),$(2)).lib.derates \
+	$(call views_written,$(1),$(2),$(3)).lib.slew$(index))
+views_tables = $(PYTHON) flow/views/liberty_tables.py $(foreach extraction,$(or $(3),$(VIEWS_EXTRACTIONS)),\
+	--extraction $(call views_written,$(1),$(2),$(extraction)).lib $(call views_written,$(1),$(2),$(extraction)).lib.derates \
+	$(call views_slew_models,$(1),$(2),$(extraction))) --slews $(VIEWS_DATA_SLEWS) \
 	--early-derate $(VIEWS_DERATE_EARLY) --late-derate $(VIEWS_DERATE_LATE) --library pn_tracker_$(1)_$(2)
 
-define views_model_rules
-$(VIEWS_MODEL)/slews_$(1)_$(2).tcl: $(VIEWS_ODB) flow/constraints/pn_tracker_$(1).sdc \
-		$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef flow/views/port_slews.tcl | $(VIEWS_MODEL) $(VIEWS_LOGS)
-	set -o pipefail; VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) \
-		VIEWS_SPEF=$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
+define views_session_rules
+$(call views_slews,$(1),$(2),$(3)): $(VIEWS_ODB) flow/constraints/pn_tracker_$(1).sdc \
+		$(call views_spef,$(2),$(3)) flow/views/port_slews.tcl | $(VIEWS_MODEL) $(VIEWS_LOGS)
+	set -o pipefail; VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call views_spef,$(2),$(3)) \
 		VIEWS_SDC=flow/constraints/pn_tracker_$(1).sdc VIEWS_OUT=$$@ \
-		$(VIEWS_OPENROAD) flow/views/port_slews.tcl 2>&1 | tee $(VIEWS_LOGS)/port_slews_$(1)_$(2).log
+		$(VIEWS_OPENROAD) flow/views/port_slews.tcl 2>&1 | tee $(VIEWS_LOGS)/port_slews$(call views_suffix,$(3))_$(1)_$(2).log
 
-$(call views_written,$(1),$(2)).lib: $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(1)_model.sdc \
-		$(VIEWS_MODEL)/slews_$(1)_$(2).tcl $(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
-		flow/views/timing_model.tcl | $(VIEWS_LOGS)
-	set -o pipefail; VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) \
-		VIEWS_SPEF=$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
-		VIEWS_SDC=$(VIEWS_MODEL)/pn_tracker_$(1)_model.sdc VIEWS_SLEWS=$(VIEWS_MODEL)/slews_$(1)_$(2).tcl \
+$(call views_written,$(1),$(2),$(3)).lib: $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(1)_model.sdc \
+		$(call views_slews,$(1),$(2),$(3)) $(call views_spef,$(2),$(3)) flow/views/timing_model.tcl | $(VIEWS_LOGS)
+	set -o pipefail; VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call views_spef,$(2),$(3)) \
+		VIEWS_SDC=$(VIEWS_MODEL)/pn_tracker_$(1)_model.sdc VIEWS_SLEWS=$(call views_slews,$(1),$(2),$(3)) \
 		VIEWS_DATA_SLEWS="$(VIEWS_DATA_SLEWS)" VIEWS_OUT=$$@ \
-		$(VIEWS_OPENROAD) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_model_$(1)_$(2).log
+		$(VIEWS_OPENROAD) flow/views/timing_model.tcl 2>&1 \
+		| tee $(VIEWS_LOGS)/timing_model$(call views_suffix,$(3))_$(1)_$(2).log
 
+$(call views_boundary,$(1),$(2),$(3)): $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(1)_boundary.sdc \
+		$(call views_slews,$(1),$(2),$(3)) $(call views_spef,$(2),$(3)) flow/views/boundary_timing.tcl | $(VIEWS_LOGS)
+	set -o pipefail; VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call views_spef,$(2),$(3)) \
+		VIEWS_SDC=$(VIEWS_MODEL)/pn_tracker_$(1)_boundary.sdc VIEWS_SLEWS=$(call views_slews,$(1),$(2),$(3)) \
+		VIEWS_INPUTS="$$(VIEWS_BOUNDARY_INPUTS)" VIEWS_OUTPUTS="$$(VIEWS_BOUNDARY_OUTPUTS)" \
+		VIEWS_DATA_SLEWS="$$(VIEWS_BOUNDARY_SLEWS)" VIEWS_LOADS="$$(VIEWS_BOUNDARY_LOADS)" \
+		VIEWS_SIGNOFF_LOAD=$$(VIEWS_SIGNOFF_LOAD) \
+		VIEWS_OUT=$$@ $(VIEWS_OPENROAD) flow/views/boundary_timing.tcl 2>&1 \
+		| tee $(VIEWS_LOGS)/boundary$(call views_suffix,$(3))_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach extraction,$(VIEWS_EXTRACTIONS),\
+	$(eval $(call views_session_rules,$(mode),$(corner),$(extraction))))))
+
+define views_model_rules
 $(VIEWS_DIR)/pn_tracker_$(1)_$(2).lib $(VIEWS_DIR)/pn_tracker_$(1)_$(2)_early.lib &: \
-		$(call views_written,$(1),$(2)).lib flow/views/liberty_tables.py flow/views/liberty_supplies.py | $(VIEWS_LOGS)
+		$(foreach extraction,$(VIEWS_EXTRACTIONS),$(call views_written,$(1),$(2),$(extraction)).lib) \
+		flow/views/liberty_tables.py flow/views/liberty_supplies.py | $(VIEWS_LOGS)
 	set -o pipefail; $(call views_tables,$(1),$(2)) --late $(VIEWS_DIR)/pn_tracker_$(1)_$(2).lib.new \
 		--early $(VIEWS_DIR)/pn_tracker_$(1)_$(2)_early.lib.new | tee $(VIEWS_LOGS)/liberty_tables_$(1)_$(2).log
 	for bound in "" _early; do \
@@ -153,25 +198,15 @@ $(VIEWS_DIR)/pn_tracker_$(1)_$(2).lib $(VIEWS_DIR)/pn_tracker_$(1)_$(2)_early.li
 		mv $(VIEWS_DIR)/pn_tracker_$(1)_$(2)$$$$bound.lib.new $(VIEWS_DIR)/pn_tracker_$(1)_$(2)$$$$bound.lib \
 		|| exit 1; \
 	done
-
-$(VIEWS_MODEL)/boundary_$(1)_$(2).csv: $(VIEWS_ODB) $(VIEWS_MODEL)/pn_tracker_$(1)_boundary.sdc \
-		$(VIEWS_MODEL)/slews_$(1)_$(2).tcl $(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
-		flow/views/boundary_timing.tcl | $(VIEWS_LOGS)
-	set -o pipefail; VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) \
-		VIEWS_SPEF=$(VIEWS_DIR)/pn_tracker_$(call views_rc,$(2)).spef \
-		VIEWS_SDC=$(VIEWS_MODEL)/pn_tracker_$(1)_boundary.sdc VIEWS_SLEWS=$(VIEWS_MODEL)/slews_$(1)_$(2).tcl \
-		VIEWS_INPUTS="$$(VIEWS_BOUNDARY_INPUTS)" VIEWS_OUTPUTS="$$(VIEWS_BOUNDARY_OUTPUTS)" \
-		VIEWS_DATA_SLEWS="$$(VIEWS_BOUNDARY_SLEWS)" VIEWS_LOADS="$$(VIEWS_BOUNDARY_LOADS)" \
-		VIEWS_SIGNOFF_LOAD=$$(VIEWS_SIGNOFF_LOAD) \
-		VIEWS_OUT=$$@ $(VIEWS_OPENROAD) flow/views/boundary_timing.tcl 2>&1 \
-		| tee $(VIEWS_LOGS)/boundary_$(1)_$(2).log
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(eval $(call views_model_rules,$(mode),$(corner)))))
 
 # LIBERTY CHECK
 # Each model against the derated timing of the routed database, in a session
-# of its own for each mode at the slow and fast corners. The inputs are timed
+# of its own for each mode and extraction at the slow and fast corners. The
+# late model is held to the later figure of the two extractions, and the
+# early clock-to-output to the earlier arrival. The inputs are timed
 # at the least and greatest data slew of the tables and at the signed-off
 # slews, the outputs with no load, the signed-off 20 fF and the greatest load
 # of each driver's table (0.3 pF on sg13g2_buf_1, 0.6 pF on sg13g2_buf_2). A
@@ -189,7 +224,7 @@ VIEWS_SIGNOFF_LOAD = 0.020
 VIEWS_CHECKED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 VIEWS_SETS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECKED_CORNERS),\
 	--set $(VIEWS_DIR)/pn_tracker_$(mode)_$(corner).lib $(VIEWS_DIR)/pn_tracker_$(mode)_$(corner)_early.lib \
-	$(VIEWS_MODEL)/boundary_$(mode)_$(corner).csv))
+	$(call views_references,$(mode),$(corner))))
 VIEWS_CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --tolerance-ps 10 --tolerance-pct 1 \
 	--inputs "$(VIEWS_BOUNDARY_INPUTS)" --outputs "$(VIEWS_BOUNDARY_OUTPUTS)"
 
@@ -198,13 +233,13 @@ check-liberty: $(filter-out --set,$(VIEWS_SETS)) | $(VIEWS_LOGS)
 
 # A small top with one instance of the block, timed in a plain sta session
 # through the func model pair and the kit's cells. It reports chan_a_i[0] and
-# irq_lock against the same reference figures and sets no limit of its own.
+# irq_lock against the same bounding reference figures and sets no limit of its own.
 .PHONY: liberty-top
 liberty-top: $(foreach corner,$(VIEWS_CHECKED_CORNERS),$(VIEWS_DIR)/pn_tracker_func_$(corner).lib \
-		$(VIEWS_MODEL)/boundary_func_$(corner).csv) flow/views/liberty_top.tcl | $(VIEWS_LOGS)
+		$(call views_references,func,$(corner))) flow/views/liberty_top.tcl | $(VIEWS_LOGS)
 	set -o pipefail; for corner in $(VIEWS_CHECKED_CORNERS); do \
 		VIEWS_MODE=func VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-		VIEWS_BOUNDARY=$(VIEWS_MODEL)/boundary_func_$$corner.csv VIEWS_OUT=$(VIEWS_MODEL)/liberty_top.v \
+		VIEWS_BOUNDARY="$(call views_references,func,$$corner)" VIEWS_OUT=$(VIEWS_MODEL)/liberty_top.v \
 		sta -no_splash -exit flow/views/liberty_top.tcl 2>&1 | tee $(VIEWS_LOGS)/liberty_top_func_$$corner.log \
 		|| exit 1; \
 	done
@@ -326,9 +361,9 @@ views-commit: views
 
 # FAULT RUNS
 # Each check must fail on a damaged copy: a model with one setup arc moved by
-# 100 ps, a model whose clock-to-output arc of irq_lock keeps no derate, a
-# database with one chain cut at its 100th flop, and an abstract with a
-# TopMetal2 obstruction.
+# 100 ps, a model whose clock-to-output arc of irq_lock keeps no derate, an
+# early model built from the fill extraction alone, a database with one chain
+# cut at its 100th flop, and an abstract with a TopMetal2 obstruction.
 VIEWS_FAULTS = $(VIEWS_DIR)/faults
 
 # The SDC check must fail on a func SDC that sources the sign-off helper.
@@ -352,7 +387,7 @@ views-faults: $(filter-out --set,$(VIEWS_SETS)) $(VIEWS_DIR)/views.txt | $(VIEWS
 		--pin "chan_a_i[0]" --timing-type setup_rising --table rise_constraint --add-ns 0.1
 	$(VIEWS_CHECK_LIBERTY) --set $(VIEWS_FAULTS)/pn_tracker_func_slow_1p08V_125C.lib \
 		$(VIEWS_DIR)/pn_tracker_func_slow_1p08V_125C_early.lib \
-		$(VIEWS_MODEL)/boundary_func_slow_1p08V_125C.csv > $(VIEWS_FAULTS)/check_liberty.log; \
+		$(call views_references,func,slow_1p08V_125C) > $(VIEWS_FAULTS)/check_liberty.log; \
 		status=$$?; cat $(VIEWS_FAULTS)/check_liberty.log; \
 		[ $$status -eq 1 ] && grep -q "^FAIL .*chan_a_i\[0\] setup" $(VIEWS_FAULTS)/check_liberty.log
 	$(call views_tables,func,fast_1p32V_m40C) --without-derate irq_lock \
@@ -360,10 +395,18 @@ views-faults: $(filter-out --set,$(VIEWS_SETS)) $(VIEWS_DIR)/views.txt | $(VIEWS
 		--early $(VIEWS_FAULTS)/pn_tracker_func_fast_1p32V_m40C_early.lib
 	$(VIEWS_CHECK_LIBERTY) --set $(VIEWS_FAULTS)/pn_tracker_func_fast_1p32V_m40C.lib \
 		$(VIEWS_FAULTS)/pn_tracker_func_fast_1p32V_m40C_early.lib \
-		$(VIEWS_MODEL)/boundary_func_fast_1p32V_m40C.csv > $(VIEWS_FAULTS)/check_liberty_derate.log; \
+		$(call views_references,func,fast_1p32V_m40C) > $(VIEWS_FAULTS)/check_liberty_derate.log; \
 		status=$$?; cat $(VIEWS_FAULTS)/check_liberty_derate.log; \
 		[ $$status -eq 1 ] && grep -q "^FAIL .*irq_lock clock_to_output" $(VIEWS_FAULTS)/check_liberty_derate.log \
 		&& ! grep "^FAIL" $(VIEWS_FAULTS)/check_liberty_derate.log | grep -qv "irq_lock clock_to_output"
+	$(call views_tables,func,slow_1p08V_125C,fill) --late $(VIEWS_FAULTS)/fill_only_late.lib \
+		--early $(VIEWS_FAULTS)/pn_tracker_func_slow_1p08V_125C_early.lib
+	$(VIEWS_CHECK_LIBERTY) --set $(VIEWS_DIR)/pn_tracker_func_slow_1p08V_125C.lib \
+		$(VIEWS_FAULTS)/pn_tracker_func_slow_1p08V_125C_early.lib \
+		$(call views_references,func,slow_1p08V_125C) > $(VIEWS_FAULTS)/check_liberty_fill.log; \
+		status=$$?; cat $(VIEWS_FAULTS)/check_liberty_fill.log; \
+		[ $$status -eq 1 ] && grep -q "^FAIL .*clock_to_output .*early at" $(VIEWS_FAULTS)/check_liberty_fill.log \
+		&& ! grep "^FAIL" $(VIEWS_FAULTS)/check_liberty_fill.log | grep -q " late at"
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_SCAN=$(VIEWS_DIR)/pn_tracker_scan.csv \
 		VIEWS_CHAIN=3 VIEWS_POSITION=100 VIEWS_OUT=$(VIEWS_FAULTS)/chain_cut.odb \
 		$(VIEWS_OPENROAD) flow/views/cut_chain.tcl 2>&1 | tee $(VIEWS_FAULTS)/cut_chain.log

@@ -186,9 +186,63 @@ def boundary_ports(model, inputs, outputs):
     return ports
 
 
-def compare(late_path, early_path, reference_path, args, failures, notes):
+def point_key(row):
+    """A reference figure's place, the same in every extraction. The signed-off slews
+    follow the extraction, so a signed-off point is named by its point alone."""
+    slew = f"{float(row['data_slew_ns']):.5f}" if row["point"] == "slew" else ""
+    return (row["port"], row["check"], row["clock"], row["clock_edge"], row["data_edge"], row["bound"],
+            row["point"], slew, f"{float(row['load_pf']):.5f}")
+
+
+def bounding_rows(reference_paths, failures, notes):
+    """The figures that the models must give: of the extractions' figures at each point,
+    the greater setup and hold requirement and latest arrival, and the earliest arrival."""
+    extractions = [read_reference(path) for path in reference_paths]
+    mode, corner = extractions[0][0]["mode"], extractions[0][0]["corner"]
+    label = f"{mode} {corner}"
+    points = []
+    for path, rows in zip(reference_paths, extractions):
+        if any(row["mode"] != mode or row["corner"] != corner for row in rows):
+            raise ValueError(f"{path}: figures of another mode or corner than {label}")
+        found = {}
+        for row in rows:
+            if point_key(row) in found:
+                raise ValueError(f"{path}: two figures at {' '.join(point_key(row))}")
+            found[point_key(row)] = row
+        points.append(found)
+    chosen = []
+    taken = [0] * len(points)
+    spread = {}
+    for key, row in points[0].items():
+        candidates = [found.get(key) for found in points]
+        if None in candidates:
+            failures.append(f"{label}: {' '.join(key)} is not timed in every extraction")
+            continue
+        values = [float(candidate["value_ns"]) for candidate in candidates]
+        pick = min if row["check"] == "clock_to_output" and row["bound"] == "min" else max
+        source = values.index(pick(values))
+        taken[source] += 1
+        chosen.append(candidates[source])
+        difference = max(values) - min(values)
+        if difference > spread.get(row["check"], (0.0, ""))[0]:
+            spread[row["check"]] = (difference, f"{row['port']} {row['data_edge']} {row['bound']} at {row['point']}")
+    for found in points[1:]:
+        for key in set(found) - set(points[0]):
+            failures.append(f"{label}: {' '.join(key)} is not timed in every extraction")
+    if len(points) > 1:
+        notes.append(f"{label}: reference figures taken from each extraction in turn: "
+                     + ", ".join(str(count) for count in taken))
+        for check, (difference, where) in sorted(spread.items()):
+            notes.append(f"{label}: greatest {check} difference between the extractions {difference * 1000:.1f} ps "
+                         f"({where})")
+    return chosen
+
+
+def compare(late_path, early_path, reference_paths, args, failures, notes):
     models = {"max": Model(late_path), "min": Model(early_path)}
-    rows = read_reference(reference_path)
+    rows = bounding_rows(reference_paths, failures, notes)
+    if not rows:
+        raise ValueError(f"no reference figures in {', '.join(reference_paths)}")
     mode, corner = rows[0]["mode"], rows[0]["corner"]
     label = f"{mode} {corner}"
     for path, suffix in ((late_path, ""), (early_path, "_early")):
@@ -293,8 +347,9 @@ def compare(late_path, early_path, reference_path, args, failures, notes):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the Liberty models to the block's boundary timing.")
-    parser.add_argument("--set", nargs=3, action="append", required=True, metavar=("LATE", "EARLY", "REFERENCE"),
-                        help="the late and early models of a mode and corner, and its boundary figures")
+    parser.add_argument("--set", nargs="+", action="append", required=True, metavar="LATE EARLY REFERENCE",
+                        help="the late and early models of a mode and corner, and its boundary figures "
+                             "of each extraction")
     parser.add_argument("--inputs", required=True, help="pairs of an input pattern and its clock")
     parser.add_argument("--outputs", required=True, help="pairs of an output pattern and its clock")
     parser.add_argument("--tolerance-ps", type=float, required=True)
@@ -305,11 +360,13 @@ def main():
     notes = []
     compared = 0
     try:
-        for late_path, early_path, reference_path in args.set:
-            for path in (late_path, early_path, reference_path):
+        for late_path, early_path, *reference_paths in args.set:
+            if not reference_paths:
+                raise ValueError(f"{late_path}: no boundary figures given")
+            for path in [late_path, early_path] + reference_paths:
                 if not os.path.isfile(path):
                     raise FileNotFoundError(path)
-            compared += compare(late_path, early_path, reference_path, args, failures, notes)
+            compared += compare(late_path, early_path, reference_paths, args, failures, notes)
     except Exception as error:
         print(f"check_liberty: FAIL, could not run: {type(error).__name__}: {error}")
         return 2

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 import klayout.db as kdb
@@ -25,18 +26,31 @@ def main():
     # The database counts in nm on this kit, as the GDS does.
     scale = int(round(layout.dbu * 1000))
     count = 0
-    with open(args.out, "w") as out:
+    other = 0
+    partial = args.out + ".partial"
+    with open(partial, "w") as out:
         for layer, name in METALS.items():
             index = layout.find_layer(layer, FILL_DATATYPE)
             if index is None:
                 continue
-            for shape in top.shapes(index).each():
-                box = shape.bbox()
-                out.write(f"{name} {box.left * scale} {box.bottom * scale} {box.right * scale} {box.top * scale}\n")
-                count += 1
-    if count == 0:
-        print(f"fill_boxes: no metal fill in {args.gds}")
+            # Fill may also sit in cells placed in the top cell, as a fill tool's arrays do.
+            shapes = top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                if shapes.shape().is_box():
+                    box = shapes.shape().bbox().transformed(shapes.trans())
+                    out.write(f"{name} {box.left * scale} {box.bottom * scale} {box.right * scale} {box.top * scale}\n")
+                    count += 1
+                else:
+                    other += 1
+                shapes.next()
+    if other or count == 0:
+        os.remove(partial)
+        if other:
+            print(f"fill_boxes: {other} fill shapes in {args.gds} are not boxes, which the list cannot hold")
+        else:
+            print(f"fill_boxes: no metal fill in {args.gds}")
         return 1
+    os.replace(partial, args.out)
     print(f"fill_boxes: {count} boxes to {args.out}")
     return 0
 

@@ -188,14 +188,76 @@ def build(source, models, slews, figures, bound, early, late, plain_pin, library
     return result, counts
 
 
+def merge(results, bound):
+    """One model from the same model built on each extraction. Setup and hold take the
+    greater requirement, clock to output the later (late model) or earlier (early model)
+    arrival, and the clock tree paths the longer maximum and the shorter minimum."""
+    base = results[0]
+    arcs = arcs_of(base)
+    others = [arcs_of(result) for result in results[1:]]
+    for other in others:
+        if [arc.key() for arc in other] != [arc.key() for arc in arcs]:
+            raise ValueError("the extractions give models with different arcs")
+    if len({strip_tables(result) for result in results}) != 1:
+        raise ValueError("the extractions give models that differ outside their timing tables")
+    pieces = []
+    last = 0
+    taken = [0] * len(results)
+    for position, arc in enumerate(arcs):
+        if arc.timing_type in OUTPUTS:
+            pick = max if bound == "max" else min
+        elif arc.timing_type == "min_clock_tree_path":
+            pick = min
+        else:
+            pick = max
+        text = arc.text
+        tables = [arc.tables()] + [other[position].tables() for other in others]
+        for name, (index, values, span) in sorted(tables[0].items(), key=lambda item: -item[1][2][0]):
+            columns = []
+            for found in tables:
+                if name not in found or found[name][0] != index or len(found[name][1]) != len(values):
+                    raise ValueError(f"{arc.pin} {arc.timing_type}: {name} differs in its index between extractions")
+                columns.append(found[name][1])
+            chosen = []
+            for point in zip(*columns):
+                source = point.index(pick(point))
+                taken[source] += 1
+                chosen.append(point[source])
+            body = re.sub(r'values\("[^"]*"\)', f'values("{listed(chosen)}")', text[span[0]:span[1]])
+            text = text[:span[0]] + body + text[span[1]:]
+        pieces += [base[last:arc.start], text]
+        last = arc.end
+    pieces.append(base[last:])
+    result = "".join(pieces)
+
+    # A pin's capacitance holds its port net, which the fill grows. The late model gives
+    # the top's drivers the greater load, the early model the smaller.
+    pick = max if bound == "max" else min
+    loads = [PIN_LOAD.findall(source) for source in results]
+    if len({len(values) for values in loads}) != 1:
+        raise ValueError("the extractions give models with different pin capacitances")
+    chosen = iter(pick(point, key=float) for point in zip(*loads))
+    result = PIN_LOAD.sub(lambda match: match.group(0).replace(match.group(1), next(chosen)), result)
+    return result, taken
+
+
+PIN_LOAD = re.compile(r"^\s*capacitance : ([0-9.]+);$", re.M)
+
+
+def strip_tables(source):
+    return PIN_LOAD.sub("capacitance", re.sub(r'values\("[^"]*"\)', "values()", source))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Make the early and late Liberty models of a corner from the "
-                                                 "models that write_timing_model wrote at each data slew.")
-    parser.add_argument("--written", required=True, help="the model at the signed-off slews")
-    parser.add_argument("--slew-models", nargs="+", required=True, help="one model per data slew, in order")
+                                                 "models that write_timing_model wrote at each data slew, "
+                                                 "on one or more extractions.")
+    parser.add_argument("--extraction", nargs="+", action="append", required=True,
+                        metavar="WRITTEN DERATES SLEW_MODEL",
+                        help="for each extraction: the model at the signed-off slews, its derate figures "
+                             "(port,clock,figure,data_edge,point,load_pf,derated_ns,plain_ns) and one model "
+                             "per data slew, in order")
     parser.add_argument("--slews", nargs="+", type=float, required=True, help="data slews in ns")
-    parser.add_argument("--derates", required=True,
-                        help="port,clock,figure,data_edge,point,load_pf,derated_ns,plain_ns")
     parser.add_argument("--early-derate", type=float, required=True)
     parser.add_argument("--late-derate", type=float, required=True)
     parser.add_argument("--library", required=True, help="name of the late library")
@@ -204,27 +266,37 @@ def main():
     parser.add_argument("--without-derate", default="", help="a pin whose arcs keep no derate (fault runs)")
     args = parser.parse_args()
 
-    if len(args.slews) != len(args.slew_models) or args.slews != sorted(args.slews) or len(args.slews) < 2:
-        print("liberty_tables: the slews must rise and match the models one to one")
+    if args.slews != sorted(args.slews) or len(args.slews) < 2 or \
+            any(len(extraction) != len(args.slews) + 2 for extraction in args.extraction):
+        print("liberty_tables: the slews must rise and match each extraction's models one to one")
         return 1
     try:
-        with open(args.written) as text:
-            source = text.read()
-        models = []
-        for path in args.slew_models:
-            with open(path) as text:
-                models.append({arc.key(): arc for arc in arcs_of(text.read())})
-        figures = read_figures(args.derates)
+        inputs = []
+        for written, derates, *slew_models in args.extraction:
+            with open(written) as text:
+                source = text.read()
+            models = []
+            for path in slew_models:
+                with open(path) as text:
+                    models.append({arc.key(): arc for arc in arcs_of(text.read())})
+            inputs.append((source, models, read_figures(derates)))
         for bound, path, library in (("max", args.late, args.library), ("min", args.early, args.library + "_early")):
-            result, counts = build(source, models, args.slews, figures, bound, args.early_derate,
-                                   args.late_derate, args.without_derate, library)
+            results = []
+            for source, models, figures in inputs:
+                result, counts = build(source, models, args.slews, figures, bound, args.early_derate,
+                                       args.late_derate, args.without_derate, library)
+                results.append(result)
+            result, taken = merge(results, bound)
             with open(path, "w") as text:
                 text.write(result)
+            if len(results) > 1:
+                print(f"liberty_tables: {library}: table points taken from each extraction in turn: "
+                      + ", ".join(str(count) for count in taken))
     except (OSError, KeyError, ValueError) as error:
-        print(f"liberty_tables: {args.written}: {type(error).__name__}: {error}")
+        print(f"liberty_tables: {args.extraction[0][0]}: {type(error).__name__}: {error}")
         return 1
     print(f"liberty_tables: {counts['checks']} setup and hold arcs over {len(args.slews)} slews, "
-          f"{counts['outputs']} clock-to-output arcs early and late"
+          f"{counts['outputs']} clock-to-output arcs early and late from {len(inputs)} extractions"
           + (f", {args.without_derate} without derates" if args.without_derate else ""))
     return 0
 

@@ -40,18 +40,33 @@ set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
 set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
 
 # REFERENCE FIGURES
-set reference {}
-set text [open $::env(VIEWS_BOUNDARY)]
-gets $text
-while {[gets $text line] >= 0} {
-  lassign [split $line ,] row_mode row_corner port check clock clock_edge data_edge bound point value data_slew \
-    clock_slew load
-  if {$port in {chan_a_i[0] irq_lock}} {
+# One boundary file for each extraction. At each point the greater setup and
+# hold requirement, the later latest and the earlier earliest clock to output
+# stand, as in the models.
+set figures [dict create]
+foreach boundary $::env(VIEWS_BOUNDARY) {
+  set text [open $boundary]
+  gets $text
+  while {[gets $text line] >= 0} {
+    lassign [split $line ,] row_mode row_corner port check clock clock_edge data_edge bound point value data_slew \
+      clock_slew load
+    if {$port ni {chan_a_i[0] irq_lock}} {
+      continue
+    }
     set position [expr {$check eq "clock_to_output" ? $load : $data_slew}]
-    lappend reference [list $port $check $data_edge $bound $point $position $value]
+    set key [list $port $check $data_edge $bound $point [expr {$point eq "signoff" ? "" : $position}]]
+    set earliest [expr {$check eq "clock_to_output" && $bound eq "min"}]
+    if {[dict exists $figures $key]} {
+      set kept [lindex [dict get $figures $key] end]
+      if {$earliest ? $value >= $kept : $value <= $kept} {
+        continue
+      }
+    }
+    dict set figures $key [list $port $check $data_edge $bound $point $position $value]
   }
+  close $text
 }
-close $text
+set reference [dict values $figures]
 
 proc worst_slack {args} {
   set worst ""
