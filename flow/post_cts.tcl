@@ -618,3 +618,16 @@ foreach name {clk_core_trunk u_gate_front_trunk u_gate_loop_trunk u_gate_corr_tr
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
   puts "post_cts: trunk [$trunk_net getName] routed with clock_trunk"
 }
+
+# SPARE CLOCK GATES
+# With the tree built, nothing needs to reconnect a spare clock gate, so it
+# becomes dont_touch like the spare logic. Left free, two of them lost their
+# fixed status in the repairs at global route (r13). The spare flops stay free.
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_(core|reg)_gate$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_gates
+  }
+}
+puts "post_cts: $spare_gates spare clock gates set dont_touch"
