@@ -330,6 +330,80 @@ foreach entry $hung {
   puts $sram_report $line
 }
 
+# SPARE CLOCK GATES
+# The spare clock gates were left off the tree (spares.tcl). Each is hung on
+# the nearest net of its own branch, above the inferred gates, that has room
+# for one more load, so that its flops are clocked from the tree without a
+# branch of their own.
+proc branch_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set free_root [[[$block findInst clk_core_trunk] findITerm X] getNet]
+set spare_report [open $::env(REPORTS_DIR)/4_spare_clocks.rpt w]
+set hung_spares 0
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst spare_root]
+  if {$property == "NULL"} {
+    continue
+  }
+  set root_name [$property getValue]
+  set root [expr {$root_name eq [$port_net getName] ? $free_root : [$block findNet $root_name]}]
+  if {$root == "NULL"} {
+    error "post_cts: no clock net $root_name for [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance inf
+  foreach net [branch_nets $root] {
+    set driver [net_driver $net]
+    if {$driver == "NULL" || [string match sram_clock_* [$net getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $fanout_limit} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best == {}} {
+    error "post_cts: no net of $root_name has room for [$inst getName]"
+  }
+  connect_pin [get_nets [$best getName]] [get_pins "[$inst getName]/CLK"]
+  puts $spare_report [format "%s %s %.0f um" [$inst getName] [$best getName] $best_distance]
+  incr hung_spares
+}
+close $spare_report
+retime
+puts "post_cts: $hung_spares spare clock gates hung on the tree"
+
 # WIDE CLOCK NETS
 # The tree builder gives a large gated branch a root buffer with 32 loads,
 # over the fanout limit of 8 and with a slow edge. Such loads are split into
@@ -619,10 +693,9 @@ foreach name {clk_core_trunk u_gate_front_trunk u_gate_loop_trunk u_gate_corr_tr
   puts "post_cts: trunk [$trunk_net getName] routed with clock_trunk"
 }
 
-# SPARE CLOCK GATES
-# With the tree built, nothing needs to reconnect a spare clock gate, so it
-# becomes dont_touch like the spare logic. Left free, two of them lost their
-# fixed status in the repairs at global route (r13). The spare flops stay free.
+# SPARE CLOCK GATES KEPT
+# Once hung, nothing needs to reconnect a spare clock gate, so it becomes
+# dont_touch like the spare logic. The spare flops stay free.
 set spare_gates 0
 foreach inst [$block getInsts] {
   if {[regexp {^spare_\d+_(core|reg)_gate$} [$inst getName]]} {

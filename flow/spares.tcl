@@ -11,9 +11,13 @@ set flop_master sg13g2_sdfrbp_1
 set gate_master $::env(CLOCK_GATE_CELL)
 
 # CLOCK ROOTS
-# A spare clock gate hangs on the root of the branch that clocks the
-# registers around it: the clk_core or clk_reg port net, or the output of a
-# root gate. Before the tree, a flop reaches its root through inferred gates.
+# A spare clock gate belongs to the branch that clocks the registers around
+# it: the clk_core or clk_reg port net, or the output of a root gate. Before
+# the tree, a flop reaches its root through inferred gates. The gate's clock
+# pin stays open here, so that the tree builder neither stretches a branch
+# to reach it nor buffers its flops. It is hung on a leaf net of its branch
+# once the tree is built (post_cts.tcl), and the branch is kept in the
+# gate's property spare_root.
 proc clock_root {net} {
   while {1} {
     set driver "NULL"
@@ -325,6 +329,8 @@ while {1} {
 }
 
 # CLUSTERS
+# Each cell keeps its place in the properties spare_x and spare_y, against
+# which the floorplan check holds it at every stage.
 # Gate inputs, flop data, scan and clock gate enables go to the cluster's
 # tie-low, flop resets to its tie-high. Gate outputs stay open. The gates,
 # ties and tie nets are dont_touch. Flops and clock gates are not, because
@@ -357,7 +363,7 @@ proc clocked_pair {prefix root low high} {
   set gate [create_cell "${prefix}_gate" $::env(CLOCK_GATE_CELL)]
   set gated [create_net "${prefix}_gclk"]
   $gated setSigType CLOCK
-  connect $gate CLK $root
+  odb::dbStringProperty_create $gate spare_root [$root getName]
   connect $gate GATE $low
   connect $gate SCE $low
   connect $gate GCLK $gated
@@ -416,6 +422,8 @@ foreach slot $slots {x y} $sites {
       $inst setOrient [dict get $orient $y_row]
       $inst setLocation $x_cell $y_row
       $inst setPlacementStatus FIRM
+      odb::dbIntProperty_create $inst spare_x $x_cell
+      odb::dbIntProperty_create $inst spare_y $y_row
       incr x_cell [[$inst getMaster] getWidth]
       incr spare_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
       incr spare_count

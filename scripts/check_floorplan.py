@@ -616,6 +616,7 @@ def check_spares(report, block):
     if not report.check(clusters, "no spare clusters"):
         return None
 
+    tree_built = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
     core_domain = clock_domain(block, "clk_core")
     host_domain = clock_domain(block, "clk_reg")
     centres, host_centres = [], []
@@ -664,12 +665,23 @@ def check_spares(report, block):
                 report.check(all(net_name(flop.findITerm(pin)) == low for pin in ("D", "SCD", "SCE"))
                              and net_name(flop.findITerm("RESET_B")) == high,
                              f"{flop.getName()} data, scan or reset pins not tied")
-                report.check(flop.getName() in domain, f"{flop.getName()} is not clocked from "
-                             f"{'clk_core' if prefix == 'core' else 'clk_reg'}")
+            # Before the tree the gate's clock pin is open and its branch is a property.
+            if tree_built:
+                for flop in flops:
+                    report.check(flop.getName() in domain, f"{flop.getName()} is not clocked from "
+                                 f"{'clk_core' if prefix == 'core' else 'clk_reg'}")
+            else:
+                root = odb.dbStringProperty_find(gate, "spare_root")
+                report.check(gate.findITerm("CLK").getNet() is None and root is not None,
+                             f"{gate.getName()} is on a clock before the tree or names no branch")
 
         boxes = [box_um(block, cell.getBBox()) for cell in cells.values()]
-        report.check(all(cell.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED") for cell in cells.values()),
-                     f"{name} is not fixed in place")
+        for cell in cells.values():
+            x = odb.dbIntProperty_find(cell, "spare_x")
+            y = odb.dbIntProperty_find(cell, "spare_y")
+            report.check(x is not None and y is not None
+                         and tuple(cell.getLocation()) == (x.getValue(), y.getValue()),
+                         f"{cell.getName()} is not where the spare insertion placed it")
         centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                   (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
         centres.append(centre)
