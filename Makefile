@@ -56,8 +56,9 @@ ci-reference: sky130-synth
 # From a clean checkout to GDS, then post-route ECO rounds, each judged on
 # sign-off's own extraction of the database before it, until slack and
 # electrical pass, a round gains nothing or ECO_ROUNDS have run. Then the
-# fill, which goes into the GDS alone, the hand-off views, which sign-off compares with the committed ones, the
-# sign-off command on every group and our own checks. The own checks run even
+# fill, which goes into the GDS alone and is timed by sign-off on a copy of
+# the database, the hand-off views, which sign-off compares with the committed
+# ones, the sign-off command on every group and our own checks. The own checks run even
 # when the command fails, so that every miss is listed at once.
 ECO_ROUNDS = 3
 ECO_ROUNDS_RECORD = build/signoff/eco_rounds.txt
@@ -73,12 +74,23 @@ $(ECO_ROUNDS_RECORD): $(ECO_INPUTS)
 
 signoff: gds sky130-synth
 	$(MAKE) eco-rounds
-	$(MAKE) fill
-	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pn_tracker -j $(THREADS); \
+	$(MAKE) fill-rounds; \
 	status=$$?; \
+	$(MAKE) views || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pn_tracker -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# FILL ROUNDS
+# The fill is drawn on the final routing and sign-off times a copy of the
+# database that holds it. Where that misses, a round repairs the database
+# with the filled extraction and the fill is drawn again (flow/eco/rounds.py).
+FILL_ROUNDS = 2
+
+.PHONY: fill-rounds
+
+fill-rounds:
+	$(PYTHON) flow/eco/rounds.py --rounds 0 --fill-rounds $(FILL_ROUNDS) --threads $(THREADS)
 
 # VIEWS REPEAT
 # A second build of the fill and of the views from the same database must give

@@ -11,7 +11,7 @@ FILL_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 FILL_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 FILL_DRC_RULES = $(FILL_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json
 
-.PHONY: fill fill-density fill-bound
+.PHONY: fill fill-density
 
 fill: $(FILL_DIR)/pn_tracker.gds
 
@@ -47,64 +47,31 @@ $(FILL_DIR)/density_deck/rules.txt: $(FILL_DIR)/pn_tracker.gds
 		else tail -20 $(FILL_DIR)/density_deck/run.log; exit 1; fi
 	cat $@
 
-# COUPLING BOUND
-# The database is extracted as sign-off does it (rules, cut resistances and
-# the capacitance factors of the slow and fast corners), once as it is and
-# once with the GDS's metal fill added as a grounded special net. Each mode
-# is then timed at the slow and fast corners with both SPEFs.
-FILL_BOUND = $(FILL_DIR)/bound
-FILL_ODB = $(FILL_RESULTS)/6_final.odb
-FILL_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-FILL_CUT_OHMS = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-FILL_CAP_slow = 1.12
-FILL_CAP_fast = 0.88
-FILL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-FILL_MACRO_CORNER_slow_1p08V_125C = slow_1p08V_125C
-FILL_MACRO_CORNER_fast_1p32V_m40C = fast_1p32V_m55C
-FILL_BOUND_CORNERS = slow_1p08V_125C fast_1p32V_m40C
-fill_rc = $(firstword $(subst _, ,$(1)))
+# TIMING WITH THE FILL
+# Sign-off extracts the database, which holds no fill, and its extraction
+# leaves dbFill shapes out. A copy of the database with the GDS's metal fill
+# as a grounded special net (fill_net.tcl) is extracted with the fill, so
+# sign-off's own timing groups are run on that copy as well: setup and hold
+# in both modes at the slow, typical and fast corners. The copy serves timing
+# alone. Its fill wiring is not in the GDS's drawing layers, so the layout
+# and deck groups read the database without fill.
+FILL_TIMED = $(FILL_DIR)/timed
+FILL_TIMING_OUT = build/signoff/fill_timing
+FILL_TIMING_THREADS = 4
 
-fill-bound: $(foreach mode,func shift,$(foreach corner,$(FILL_BOUND_CORNERS),$(FILL_BOUND)/$(mode)_$(corner).log))
-	grep -h "^bound_timing:" $^
+.PHONY: fill-timing
 
-$(FILL_BOUND)/fill_boxes.txt: $(FILL_DIR)/pn_tracker.gds flow/fill/fill_boxes.py
-	mkdir -p $(FILL_BOUND)
+fill-timing: $(FILL_TIMED)/6_final.odb
+	signoff run signoff/pn_tracker.toml --only timing -D results=$(abspath $(FILL_TIMED)) \
+		--out $(FILL_TIMING_OUT) -j $(FILL_TIMING_THREADS)
+
+$(FILL_DIR)/fill_boxes.txt: $(FILL_DIR)/pn_tracker.gds flow/fill/fill_boxes.py
 	$(FILL_PYTHON) flow/fill/fill_boxes.py --gds $< --top pn_tracker --out $@
 
-$(FILL_BOUND)/unfilled_typ.spef: $(FILL_ODB) flow/fill/bound_extract.tcl
-	mkdir -p $(FILL_BOUND)
-	set -o pipefail; FILL_ODB=$(FILL_ODB) FILL_BOXES= FILL_CUT_OHMS="$(FILL_CUT_OHMS)" \
-		FILL_RCX_RULES=$(FILL_RCX_RULES) FILL_SPEF=$@ \
-		$(FILL_OPENROAD) flow/fill/bound_extract.tcl 2>&1 | tee $(FILL_BOUND)/extract_unfilled.log
-
-$(FILL_BOUND)/filled_typ.spef: $(FILL_ODB) $(FILL_BOUND)/fill_boxes.txt flow/fill/bound_extract.tcl
-	set -o pipefail; FILL_ODB=$(FILL_ODB) FILL_BOXES=$(FILL_BOUND)/fill_boxes.txt FILL_CUT_OHMS="$(FILL_CUT_OHMS)" \
-		FILL_RCX_RULES=$(FILL_RCX_RULES) FILL_SPEF=$@ \
-		$(FILL_OPENROAD) flow/fill/bound_extract.tcl 2>&1 | tee $(FILL_BOUND)/extract_filled.log
-
-# Sign-off's slow and fast SPEFs are the nominal extraction with the
-# capacitance unit scaled, so these are made the same way.
-$(FILL_BOUND)/%_slow.spef: $(FILL_BOUND)/%_typ.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(FILL_CAP_slow) PF/' $< > $@
-	grep -q "^\*C_UNIT $(FILL_CAP_slow) PF$$" $@
-
-$(FILL_BOUND)/%_fast.spef: $(FILL_BOUND)/%_typ.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(FILL_CAP_fast) PF/' $< > $@
-	grep -q "^\*C_UNIT $(FILL_CAP_fast) PF$$" $@
-
-define fill_bound_rules
-$(FILL_BOUND)/$(1)_$(2).log: $(FILL_BOUND)/unfilled_$(call fill_rc,$(2)).spef $(FILL_BOUND)/filled_$(call fill_rc,$(2)).spef \
-		flow/constraints/pn_tracker_$(1).sdc flow/fill/bound_timing.tcl
-	mkdir -p $(FILL_BOUND)/$(1)_$(2)
-	set -o pipefail; FILL_MODE=$(1) FILL_CORNER=$(2) FILL_ODB=$(FILL_ODB) \
-		FILL_LIBS="$(FILL_LIB_DIR)/sg13g2_stdcell_$(2).lib \
-		$(FILL_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_$(FILL_MACRO_CORNER_$(2)).lib \
-		$(FILL_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(FILL_MACRO_CORNER_$(2)).lib" \
-		FILL_SDC=flow/constraints/pn_tracker_$(1).sdc FILL_OUT=$(FILL_BOUND)/$(1)_$(2) \
-		FILL_SPEFS="$$(wordlist 1,2,$$^)" \
-		$(FILL_OPENROAD) flow/fill/bound_timing.tcl 2>&1 | tee $$@.new
-	[ $$$$(grep -c "^bound_timing:" $$@.new) -eq 2 ]
-	mv $$@.new $$@
-endef
-$(foreach mode,func shift,$(foreach corner,$(FILL_BOUND_CORNERS),\
-	$(eval $(call fill_bound_rules,$(mode),$(corner)))))
+$(FILL_TIMED)/6_final.odb: $(FILL_RESULTS)/6_final.odb $(FILL_DIR)/fill_boxes.txt \
+		flow/fill/fill_database.tcl flow/fill/fill_net.tcl
+	mkdir -p $(FILL_TIMED)
+	for file in 6_final.sdc 6_final.v 6_final.gds; do ln -sfn $(abspath $(FILL_RESULTS))/$$file $(FILL_TIMED)/$$file; done
+	set -o pipefail; FILL_ODB=$< FILL_BOXES=$(FILL_DIR)/fill_boxes.txt FILL_OUT=$@.new \
+		$(FILL_OPENROAD) flow/fill/fill_database.tcl 2>&1 | tee $(FILL_TIMED)/fill_database.log
+	mv $@.new $@

@@ -96,7 +96,7 @@ VIEWS_LARGE += pn_tracker_slow_fill.spef pn_tracker_typ_fill.spef pn_tracker_fas
 $(VIEWS_MODEL)/fill_boxes.txt: $(VIEWS_DIR)/pn_tracker.gds flow/fill/fill_boxes.py | $(VIEWS_MODEL)
 	$(or $(PYTHON_EXE),$(PYTHON)) flow/fill/fill_boxes.py --gds $< --top pn_tracker --out $@
 
-$(VIEWS_DIR)/pn_tracker_%_fill.spef: $(VIEWS_ODB) $(VIEWS_MODEL)/fill_boxes.txt flow/views/extract.tcl \
+$(VIEWS_DIR)/pn_tracker_%_fill.spef: $(VIEWS_ODB) $(VIEWS_MODEL)/fill_boxes.txt flow/views/extract.tcl flow/fill/fill_net.tcl \
 		flow/views/spef_date.py | $(VIEWS_LOGS)
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
 		VIEWS_FILL_BOXES=$(VIEWS_MODEL)/fill_boxes.txt VIEWS_CAP_FACTOR=$(VIEWS_CAP_$*) VIEWS_OUT=$@.new \

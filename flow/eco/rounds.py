@@ -7,14 +7,10 @@ import sys
 VARIANTS = "build/flow/results/ihp-sg13g2/pn_tracker"
 JUDGED = ("slack", "electrical")
 GAIN = 0.005                  # ns of worst slack that counts as progress
+FILL_TIMING_OUT = "build/signoff/fill_timing"
 
 
-def judge(variant, threads):
-    out = f"build/signoff/eco_judge_{variant}"
-    command = ["signoff", "run", "signoff/pn_tracker.toml", "-D", f"results={VARIANTS}/{variant}",
-               "--only", "corners,parasitics," + ",".join(JUDGED), "--out", out, "-j", str(threads)]
-    print("rounds:", " ".join(command), flush=True)
-    subprocess.run(command, check=False)
+def read_judgement(variant, out):
     with open(os.path.join(out, "report.json")) as text:
         report = json.load(text)
     for name in ("corners", "parasitics") + JUDGED:
@@ -34,6 +30,38 @@ def judge(variant, threads):
             "setup": figures["setup_slack_ns"], "hold": figures["hold_slack_ns"]}
 
 
+def judge(variant, threads):
+    out = f"build/signoff/eco_judge_{variant}"
+    command = ["signoff", "run", "signoff/pn_tracker.toml", "-D", f"results={VARIANTS}/{variant}",
+               "--only", "corners,parasitics," + ",".join(JUDGED), "--out", out, "-j", str(threads)]
+    print("rounds:", " ".join(command), flush=True)
+    subprocess.run(command, check=False)
+    return read_judgement(variant, out)
+
+
+# The fill is drawn on the final routing and timed by sign-off on a copy of
+# the database that holds it (flow/fill.mk, fill-timing).
+def judge_with_fill(variant, threads):
+    subprocess.run(["make", "fill"], check=True)
+    subprocess.run(["make", "fill-timing", f"FILL_TIMING_THREADS={threads}"], check=False)
+    return read_judgement(f"{variant}+fill", FILL_TIMING_OUT)
+
+
+def eco_round(current, variant, parasitics):
+    subprocess.run(["make", "eco", f"ECO_FROM={current}", f"ECO_VARIANT={variant}",
+                    f"ECO_SPEF_SLOW={parasitics}/slow_1p08V_125C.spef",
+                    f"ECO_SPEF_FAST={parasitics}/fast_1p32V_m40C.spef"], check=True)
+
+
+def link_final(final):
+    link = os.path.join(VARIANTS, "eco")
+    if os.path.islink(link):
+        os.remove(link)
+    elif os.path.exists(link):
+        raise SystemExit(f"rounds: {link} exists and is not a link")
+    os.symlink(final, link)
+
+
 def gained(now, before):
     return (now["failing"] < before["failing"] or now["setup"] > before["setup"] + GAIN
             or now["hold"] > before["hold"] + GAIN)
@@ -43,7 +71,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rounds", type=int, required=True, help="most ECO rounds")
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--fill-rounds", type=int, default=None,
+                        help="time the final layout with its fill, and repair it at most so often")
     args = parser.parse_args()
+    if args.fill_rounds is not None:
+        return fill_rounds(args)
 
     history = [judge("base", args.threads)]
     for round_number in range(1, args.rounds + 1):
@@ -56,10 +88,7 @@ def main():
             print(f"rounds: {current['variant']} gained nothing over {history[-2]['variant']}", flush=True)
             break
         variant = f"eco_{round_number}"
-        parasitics = os.path.abspath(os.path.join(current["out"], "parasitics"))
-        subprocess.run(["make", "eco", f"ECO_FROM={current['variant']}", f"ECO_VARIANT={variant}",
-                        f"ECO_SPEF_SLOW={parasitics}/slow_1p08V_125C.spef",
-                        f"ECO_SPEF_FAST={parasitics}/fast_1p32V_m40C.spef"], check=True)
+        eco_round(current["variant"], variant, os.path.abspath(os.path.join(current["out"], "parasitics")))
         history.append(judge(variant, args.threads))
 
     # a round that made things worse is dropped
@@ -67,12 +96,7 @@ def main():
     if len(history) > 1 and not gained(best, history[-2]) and best["failing"] > 0:
         best = history[-2]
     final = best["variant"]
-    link = os.path.join(VARIANTS, "eco")
-    if os.path.islink(link):
-        os.remove(link)
-    elif os.path.exists(link):
-        raise SystemExit(f"rounds: {link} exists and is not a link")
-    os.symlink(final, link)
+    link_final(final)
     with open("build/signoff/eco_rounds.txt", "w") as out:
         for entry in history:
             out.write(f"{entry['variant']} setup {entry['setup']:.3f} hold {entry['hold']:.3f} "
@@ -80,6 +104,38 @@ def main():
         out.write(f"final {final}\n")
     print(f"rounds: the layout for sign-off is {final}", flush=True)
     return 0
+
+
+# ROUNDS THAT THE FILL CALLS FOR
+# Each round starts from the final variant with sign-off's extraction of the
+# filled copy, repairs and reroutes the database without fill, and the fill
+# is drawn again on the new routing. Only timing with the final fill counts.
+def fill_rounds(args):
+    final = os.readlink(os.path.join(VARIANTS, "eco"))
+    numbers = [int(name.split("_")[1]) for name in os.listdir(VARIANTS) if name.startswith("eco_")]
+    next_number = max(numbers, default=0) + 1
+    history = [judge_with_fill(final, args.threads)]
+    for _ in range(args.fill_rounds):
+        current = history[-1]
+        print(f"rounds: {current['variant']} setup {current['setup']:.3f} hold {current['hold']:.3f} ns, "
+              f"{current['failing']} failing items", flush=True)
+        if current["failing"] == 0:
+            break
+        variant = f"eco_{next_number}"
+        next_number += 1
+        eco_round(final, variant, os.path.abspath(os.path.join(FILL_TIMING_OUT, "parasitics")))
+        final = variant
+        link_final(final)
+        history.append(judge_with_fill(final, args.threads))
+    with open("build/signoff/fill_rounds.txt", "w") as out:
+        for entry in history:
+            out.write(f"{entry['variant']} setup {entry['setup']:.3f} hold {entry['hold']:.3f} "
+                      f"failing {entry['failing']}\n")
+        out.write(f"final {final}\n")
+    last = history[-1]
+    print(f"rounds: with fill, {last['variant']} setup {last['setup']:.3f} hold {last['hold']:.3f} ns, "
+          f"{last['failing']} failing items", flush=True)
+    return 0 if last["failing"] == 0 else 1
 
 
 if __name__ == "__main__":
