@@ -344,30 +344,39 @@ fill (``build/signoff/fill_decks``, run with ``results`` and ``base`` set to r11
 The memories are the kit's black boxes and are not checked inside. Density was not part of
 this run.
 
-Coupling to the fill
+Timing with the fill
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off extracts its parasitics from the database (``files.odb``), which holds no fill, so its
-timing does not see the capacitance that the fill adds. The database can hold the fill in two
-forms, and sign-off's extraction counts only one of them. We added the 194,073 metal fill boxes
-of r12's filled GDS to copies of r12's database and ran sign-off's timing group on each copy:
+Sign-off reads the database (``files.odb``) for its layout and deck groups and holds the GDS's
+drawn shapes to it, so the database stays without fill and the fill lives in the GDS alone. Its
+timing groups extract the same database. We tried the two forms in which the database can hold
+the fill, on copies of r12's database with the 194,073 metal fill boxes of r12's filled GDS:
 
 - As ``dbFill`` shapes, the fill reaches sign-off's layout but not its extraction. The SPEFs of
-  all three corners equal those of r12's sign-off below the ``*DATE`` line (488,447 wires, 606,688
-  coupling capacitors), and so does every slack.
-- As the wires of a grounded special net, the fill is extracted (682,520 wires, 590,084 coupling
-  capacitors). The SPEF equals the one with fill of ``make fill-bound`` below the ``*DATE`` line,
-  and the slacks are those in the table below.
+  all three corners equal those of r12's sign-off below the ``*DATE`` line (488,447 wires,
+  606,688 coupling capacitors), and so does every slack.
+- As the wiring of a grounded special net (``FILL_GROUND``), the fill is extracted (682,520
+  wires, 590,084 coupling capacitors). Sign-off's ``lvs`` then finds the 194,073 shapes missing
+  from the GDS's drawn layers, where fill datatype 22 does not count, and its ``placement``
+  check fails on two memories (DPL-0010, blocked layers).
 
-``make fill-bound`` bounds the fill's effect without changing the database. It adds the GDS's
-metal fill to a copy of the database as the shapes of a grounded special net, extracts that copy
-with sign-off's rules (the kit's ``IHP_rcx_patterns.rules``, the same via and contact
-resistances, capacitance scaled by 1.12 at the slow and 0.88 at the fast corner) and times both
-modes at both corners, with the block's SDC and its 5% derates, once with the extraction without
-fill and once with it. The fill is floating in silicon. A grounded shape adds at least as much
-capacitance as the same shape floating, so the difference is an upper bound for the fill's
-effect on delay through capacitance. The fill adds 16.0 pF to the 663.5 pF of wire capacitance
-(2.4%, nominal), at most 0.062 pF on one net (``test_mode``).
+So sign-off times the fill on a copy of the database that holds it as a grounded net, and judges
+everything else on the database without fill. ``make fill-timing`` (``flow/fill.mk``) lists the
+filled GDS's metal fill (``fill_boxes.py``), adds it to a copy of the final database
+(``fill_database.tcl``, ``fill_net.tcl``) and runs sign-off's timing groups on that copy: setup
+and hold in both modes at the slow, typical and fast corners, with sign-off's own extraction,
+derates and checks. The main sign-off run gives the same figures without fill. The fill floats
+in silicon. A grounded shape adds at least as much capacitance as the same shape floating, so
+the timing with fill bounds the fill's effect on delay through capacitance from above.
+
+``make fill-rounds`` orders the last steps of ``make signoff``. The fill is drawn on the final
+routing after the last ECO round, and timed. Where the timing with fill misses, a round starts
+from the final variant with sign-off's extraction of the filled copy, repairs and reroutes the
+database without fill, and the fill is drawn again on the new routing. Only the timing with the
+final fill counts. The order of rounds and fill is written to ``build/signoff/fill_rounds.txt``.
+
+On r12's layout with its first fill the figures were (sign-off's timing group on the copy with
+fill, and r12's sign-off without):
 
 .. list-table::
    :header-rows: 1
@@ -415,18 +424,14 @@ effect on delay through capacitance. The fill adds 16.0 pF to the 663.5 pF of wi
      - +0.0158
      - +0.0151
 
-The figures come from sign-off's timing group on r12's database with the fill as a grounded net
-and, without fill, from r12's sign-off. ``make fill-bound`` on r12 gives the same figures at slow
-and fast, except ``func`` setup at fast, where its own session reports +3.4705 and +3.4711 ns.
-That difference lies in the session and not in the extraction, and it has not been traced.
-Every slack stays positive with the bound, and every one of them is lower with the fill, hold
-included, because the clock trees take the fill as well as the data paths. The worst setup path
+Every slack stays positive with the fill, and every one is lower with it, hold included,
+because the clock trees take the fill as well as the data paths. The worst setup path
 (``u_correlator.previous[33]`` to ``u_correlator.acc_write_data[85]``, ``func``, slow) keeps
-0.030 ns of its 0.059 ns, and the worst hold path (``u_gain_table.storage[2918]`` to
-``u_gain_table.storage[4095]``, fast) keeps 0.015 ns of its 0.016 ns. The bound does not cover
-a change in coupling between signal nets through floating fill (the extraction with fill holds
-fewer coupling capacitors than the one without), nor the memories' own timing, whose models know
-nothing of the Metal5 and TopMetal1 fill over them.
+0.030 ns of its 0.059 ns. The fill adds 16.0 pF to the 663.5 pF of wire capacitance (2.4%,
+nominal), at most 0.062 pF on one net (``test_mode``). The bound does not cover a change in
+coupling between signal nets through floating fill (the extraction with fill holds fewer coupling
+capacitors than the one without), nor the memories' own timing, whose models know nothing of the
+Metal5 and TopMetal1 fill over them.
 
 The hand-off views carry both extractions. A flat chip analysis reads the fill SPEF for setup
 and times hold with both SPEFs, and the top's timing models bound both checks (section
@@ -724,7 +729,7 @@ Apart from the ``*DATE`` line, these files are also byte for byte those of r11's
 
 The fill SPEFs (``pn_tracker_slow_fill.spef``, ``_typ_fill.spef`` and ``_fast_fill.spef``) are the
 same extraction with the metal fill of ``pn_tracker.gds`` added to the database as the wires of
-a grounded special net (``FILL_GROUND``), in the way that ``make fill-bound`` adds it. The net
+a grounded special net (``FILL_GROUND``), as ``make fill-timing`` adds it. The net
 has no pins and is not written to the SPEF, so each signal net carries its capacitance to the
 fill as capacitance to ground. The fill is floating in silicon, and a grounded shape adds at
 least as much capacitance as the same shape floating, so the plain SPEF is the lower and the
