@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone. Each
 finding was worked as a concrete case by reading and arithmetic. No flow or simulation was run
-for the review itself. A second review of the plan added four cases (S1 to S4). The table keeps
+for the review itself. A second review of the plan added four cases (S1 to S4), and the review
+of the plan for release 1.1 (spare cells and fill) five more (U1 to U5). The table keeps
 the failing case, its severity, the fix, and the test or run that covers it. Run names are the
 testbench's runs (``test=NAME``) and the flow's stages.
 
@@ -113,3 +114,58 @@ budgets.
      - The engine restarts only at a frame start more than L cycles after the error, and every
        valid bit is cleared at that frame start, after the last write-back.
      - ``test=odd`` against the model, with the bank assertion on
+   * - SP
+     - Release 1.0.1 has no spare cells, so any fix after the base layers are made needs new base
+       layers.
+     - serious
+     - Spare clusters on a centred 400 um lattice plus gap clusters, every standard cell within
+       250 um of one, 1 to 2% of the cell area; gates tied and dont_touch, flops behind a spare
+       clock gate with its enable tied off, hung on the tree after it is built (specification,
+       Spare cells).
+     - ``scripts/check_floorplan.py`` at placement and on the final database (mix, ties, open
+       outputs, places, reach, share); the spare table under ``[[rebuilt]]``
+   * - FD
+     - The first fill design misses 12 of the kit's density rules, and the abstract keeps the
+       chip's fill out of the block.
+     - serious
+     - Second fill design: smaller shapes at the kit's fill-to-wire spacing in the gaps, Metal1
+       fill over filler cells, Activ rows without GatPoly, TopMetal1 fill nearer the straps
+       (integration notes, Fill and density).
+     - ``make fill-density`` (kit deck and windows inside the outline) on the release layout
+   * - U1
+     - Fill held in the database before the ECO rounds would block them: a round removes filler
+       cells, places cells and reroutes nets where fill already lies.
+     - serious
+     - The fill is drawn on the final routing after the last round. A round that the fill calls
+       for repairs the database without fill and the fill is drawn again.
+     - ``make fill-rounds`` in the release run, its record ``fill_rounds.txt``
+   * - U2
+     - Views built from grounded fill alone make the earliest clock-to-output of ``irq_lock``,
+       ``reg_ack``, ``reg_rdata`` and ``scan_out`` too late, so a top's hold check passes where
+       it should not.
+     - serious
+     - SPEF with and without fill at each corner. Late arcs take the later of the two
+       extractions, early arcs the earlier, and both the greater setup and hold requirement.
+     - ``make check-liberty`` against both extractions, and its fault that builds the early
+       model from the fill extraction alone (``make views-faults``)
+   * - U3
+     - A fill timing check of slow setup and fast hold alone misses slow hold, since fill on the
+       clock nets delays the capturing clock at every corner.
+     - moderate
+     - Setup and hold in both modes at slow, typical and fast, with and without fill.
+     - ``make fill-timing`` (sign-off's timing groups on the filled copy) and the main sign-off
+       run without fill
+   * - U4
+     - The kit's density windows step from the block's corner, but in the chip they fall over
+       the block at any offset and the chip's fill cannot enter it.
+     - moderate
+     - Every 800 um window wholly inside the outline at a step of 20 um or finer, on each layer
+       with a window rule, held to the kit's limits.
+     - ``make fill-density`` on the filled GDS, and once on a bad input where it fails
+   * - U5
+     - Clocked spare flops on the free branch would add about 0.6 mW to idle and full load, and
+       the 15% ratio allows about 0.7 mW over r12's 5.91 and 43.46 mW.
+     - moderate
+     - Spare flops behind a spare clock gate whose enable is tied off; the register side holds
+       spares of both clocks.
+     - the power own check on the release layout, with the spares' share stated
