@@ -117,6 +117,84 @@ top.
      - 20% of its limit
      - r11
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries clusters of spare cells for changes that leave the base layers alone. The rule
+that places them, their cell mix and their cost are in the specification (Spare cells). Every
+spare is named ``spare_N_KIND``, where N numbers the cluster. Its logic inputs are on the
+cluster's tie-low net (``spare_N_low``), its flop resets on the tie-high net (``spare_N_high``),
+and its outputs are open. The spare flops are clocked through a spare clock gate whose enable is
+on the tie-low, so they hold still until a change opens the gate.
+
+``views/pn_tracker_spares.csv`` lists every spare cell of the layout, sorted by instance name.
+``make views`` writes it from the routed database (``flow/views/spare_table.tcl``) and fails
+on a database without spares or on a spare flop or clock gate whose clock reaches no port.
+Sign-off's rebuilt check holds the committed copy to a fresh build. Lines that begin with ``#``
+are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``instance``, ``cell``
+     - instance name and cell
+   * - ``x_um``, ``y_um``, ``orientation``
+     - lower left corner of the cell from the die's origin, and its orientation (``R0`` or ``MX``)
+   * - ``clock``
+     - the clock port that reaches the ``CLK`` pin of a flop or clock gate (``clk_core`` or
+       ``clk_reg``), empty for other cells
+   * - ``tie_nets``
+     - the nets on the cell's inputs other than ``CLK``, which are the cluster's tie nets while
+       the spare is unused
+
+The table shows the spares as built. A change should start from the database, where
+``scripts/find_spares.py`` lists the free spares of one kind nearest to a point or to the
+driver of a net, with their Manhattan distance in um between cell centres. A kind is a cluster
+member (``nand2_1``, ``core_flop``, ``reg_gate``, ``tie_low``) or a cell name. A spare counts
+as free while every input other than ``CLK`` is on its cluster's tie nets and its outputs are
+open. A spare clock gate counts as free only while both its enables are on the tie-low, and its
+output may reach only cells of its own cluster.
+
+.. code-block:: console
+
+   $ python3 scripts/find_spares.py --odb 6_final.odb --kind nand2_1 --net irq_lock --count 2
+   find_spares: 2 free nand2_1 nearest to (1530.720, 1487.430) um, output2444/X
+   instance cell x_um y_um distance_um
+   spare_54_nand2_1 sg13g2_nand2_1 1586.880 1483.650 59.940
+   spare_48_nand2_1 sg13g2_nand2_1 1400.640 1408.050 209.460
+
+The example is from run r13's routed base database, where all 900 spares are free. An unknown
+kind, a point outside the die, an unknown net or a net without a driver stops the script with
+``find_spares: FAIL`` and exit status 1.
+
+A metal-only change with spares goes as follows:
+
+- Pick the spares with ``find_spares.py`` on the database that the change starts from.
+- Clear dont_touch on each spare cell that the change uses and on its cluster's tie net.
+  OpenROAD refuses to connect a pin of a dont_touch instance (ODB-0369) and to take a pin off a
+  dont_touch net (ODB-1105).
+- Move the used inputs from the tie net to their new drivers and connect the outputs to their
+  loads. Inputs that the new function does not use stay on the tie net.
+- For a new register bit, connect the flop's ``D`` and ``Q``, then move the enable ``GATE`` of
+  its cluster's spare clock gate from the tie-low to the tie-high net, which opens the gate.
+  ``SCE`` and ``SCD`` stay on the tie-low. ``RESET_B`` stays on the tie-high unless the bit
+  needs the reset of its domain, in which case it is moved to that reset's net. The flop is
+  clocked from a net of the branch that clocks the registers around it (the ``clk_core`` free
+  branch, or one of the root gates ``u_gate_front``, ``u_gate_loop`` and ``u_gate_corr``), so a
+  bit that must stop with one of those gates has to use a cluster on that branch. The base run's
+  ``3_spares.rpt`` names each cluster's branch, and its ``4_spare_clocks.rpt`` the tree net that
+  each spare clock gate hangs on. A ``reg_flop`` pair is on ``clk_reg``.
+- Route only the changed nets, keeping every other net's wiring, then extract and run sign-off
+  on the result as for the base layout.
+
+The spares are out of the scan chains. The clusters are inserted after the chains are stitched,
+and no chain passes through a spare. A register bit made from a spare flop is therefore not
+reachable from ``scan_in``. An unused spare clock gate stays closed in ``shift`` too, because its
+test enable is on the tie-low. The scan shift check lists every spare flop by name apart from the
+chains, whether it is used or not.
+
 Fill and density
 ----------------
 

@@ -569,6 +569,104 @@ the logic across channels.
   ``irq_lock`` are on the north edge above the middle column. Scan and test pins are on the south
   edge under the west strip.
 
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes. They are grouped in clusters, and every
+standard cell must lie within 250 um of a cluster (Manhattan distance between the cell's centre
+and the cluster's centre). The spares must take 1% to 2% of the standard-cell area.
+
+``flow/spares.tcl`` inserts the clusters after global placement and scan stitching, at legal
+places that are then fixed (``FIRM``), so that placement, the tree and routing are built round
+them. The sites follow from a centred square lattice of 400 um
+pitch from the core's lower left corner, with a point at every corner and at the centre of every
+400 um square, so no point of the core is more than 200 um from a lattice point.
+
+- A lattice point with no standard cell within 230 um is dropped.
+- The other points move to the nearest free rows, clear of the memories and of the placement
+  blockages, the soft ones over the channel mouths included.
+- Standard cells that are still more than 230 um from a cluster, at the core's edges and where a
+  point had to move, get a gap cluster of their own, the farthest cell first.
+- A cluster within 230 um of a ``clk_reg`` flip-flop gets a third row with a ``clk_reg`` pair.
+
+The insertion works to 230 um rather than 250 um, so that cells moved later in the flow keep
+20 um of room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a cluster
+     - count
+     - for
+   * - ``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``
+     - one each
+     - a delay or drive fix, with buffers and inverters in two strengths
+   * - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``
+     - one each
+     - a gate-level logic fix
+   * - ``sdfrbp_1`` (``core_flop_0``, ``core_flop_1``) and ``slgcp_1`` (``core_gate``)
+     - two flops and their clock gate
+     - a new register bit on the ``clk_core`` branch of the region
+   * - ``reg_flop_0``, ``reg_flop_1``, ``reg_gate``
+     - as above, near ``clk_reg`` flip-flops only
+     - a new register bit on ``clk_reg``
+   * - ``tielo``, ``tiehi``
+     - one each
+     - the cluster's tie nets
+
+A cluster covers a gate-level logic fix of two or three gates of the common functions (NAND, NOR,
+AND-OR-invert, OR-AND-invert, multiplexer and XOR), with inverters and buffers around them. A new
+register bit needs a flip-flop that can be clocked by metal alone. Each cluster has two, behind a
+clock gate of their own whose enable a change connects to the tie-high. The gate belongs to the
+branch that clocks the registers nearest to the cluster (the ``clk_core`` free branch or one of
+the root gates ``u_gate_front``, ``u_gate_loop`` and ``u_gate_corr``, or ``clk_reg``). Its clock
+pin stays open through the clock tree step, so that the tree builder gives the spares no leaves
+of their own, and ``post_cts.tcl`` then hangs it on the nearest net of that branch with room for
+one more load. Gate inputs, flop data, scan inputs and clock gate enables are on the cluster's
+tie-low, the flop resets on its tie-high, and outputs are open. The gates, ties and both tie nets
+are dont_touch, and the clock gates become so once they are hung. The flip-flops stay free,
+because the tree builder stops on a dont_touch flip-flop. Every spare cell keeps its place in two
+properties (``spare_x``, ``spare_y``), and the floorplan check holds it there at every stage.
+
+The flip-flops sit behind a closed clock gate to keep the idle power down. Idle standard-cell
+power may be at most 15% of that at full load. On run r12's 5.91 mW and 43.46 mW, a fixed addition
+to both may be at most (0.15 x 43.46 - 5.91) / 0.85 = 0.72 mW. A clocked ``sdfrbp_1`` with
+constant data takes about 0.021 pJ per cycle in its clock pin (typical Liberty), and the tree
+spends another 4.2 fJ on the pin's 2.94 fF, so 3.0 uW at 120 MHz. The 128 spare flops on a
+free-running branch would then take about 0.39 mW before the tree's added buffers, over half of
+the margin. Behind the closed gates only the clock pins of the 64 gates switch.
+
+The spares' share of the idle and full-load power comes from the own power check on the
+release layout (section Power of the verification plan prints it).
+
+The figures below come from ``scripts/check_floorplan.py``, first on a trial insertion on run
+r12's global placement (``flow/spares.tcl`` on ``3_3_place_gp.odb``), then on run r13's
+detailed placement (``3_place.odb``), the first layout built with the spares. The utilization is
+that of the placed cells in the fixed core, which starts at 53%. Without the spares, r12's global
+placement gives 54.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial on r12's placement
+     - r13, detailed placement
+   * - clusters
+     - 59 (51 from the lattice, 8 gap clusters), 5 with a ``clk_reg`` pair
+     - the same
+   * - cells
+     - 900: 590 gates, 118 ties, 64 clock gates, 128 flip-flops
+     - the same
+   * - area
+     - 17,758 um2, 1.59% of the standard-cell area
+     - 17,758 um2, 1.58%
+   * - farthest standard cell from a cluster
+     - 228 um
+     - 232 um
+   * - placed utilization
+     - 55.1%
+     - 55.2%
+
 Power grid
 ----------
 

@@ -338,6 +338,17 @@ $(VIEWS_DIR)/pn_tracker_scan.csv: $(VIEWS_ODB) flow/views/scan_chains.tcl | $(VI
 	$(VIEWS_STAMP) --generator flow/views/scan_chains.tcl $@.new
 	mv $@.new $@
 
+# SPARE TABLE
+# Every spare cell with its place, clock and input nets, for metal-only
+# changes. It must come before the manifest, which lists VIEWS_SMALL.
+VIEWS_SMALL += pn_tracker_spares.csv
+
+$(VIEWS_DIR)/pn_tracker_spares.csv: $(VIEWS_ODB) flow/views/spare_table.tcl | $(VIEWS_LOGS)
+	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$@.new \
+		$(VIEWS_OPENROAD) flow/views/spare_table.tcl 2>&1 | tee $(VIEWS_LOGS)/spare_table.log
+	$(VIEWS_STAMP) --generator flow/views/spare_table.tcl $@.new
+	mv $@.new $@
+
 # MANIFEST
 $(VIEWS_DIR)/views.txt: $(VIEWS_FILES)
 	commit=$$(git rev-parse --short HEAD) && \

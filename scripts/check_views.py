@@ -431,7 +431,8 @@ def check_scan_table(report, path, netlist):
             f"{os.path.basename(path)}: chain {chain} has gaps or wrong ports or length")
     instances = [row["instance"] for row in rows if row["kind"] == "flop"]
     with open(netlist) as text:
-        scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", text.read(), re.M))
+        # spare flops (spare_N_...) stay out of the chains
+        scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!\s)(?!spare_\d+_)", text.read(), re.M))
     report.check(len(instances) == len(set(instances)) == scan_flops,
                  f"{os.path.basename(path)}: {len(instances)} chain places for {scan_flops} scan flops "
                  f"in the netlist")

@@ -72,3 +72,12 @@ power-ratio:
 current-density:
 	$(OWN_ODB_PYTHON) scripts/current_density.py --odb $(FINAL_ODB) \
 		--lef $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --ir $(OWN_SIGNOFF)/ir
+
+# SPARE FINDER
+# The finder's own test, on any database with spare cells.
+SPARES_TEST_ODB ?= $(FINAL_ODB)
+
+.PHONY: find-spares-test
+
+find-spares-test:
+	$(OWN_ODB_PYTHON) scripts/test_find_spares.py --odb $(SPARES_TEST_ODB)

@@ -11,6 +11,7 @@ KIT = "$PDK_ROOT/ihp-sg13g2/libs.ref"
 SRAMS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 RUNS = ["idle", "workload"]
 PERIOD_NS = 8.33
+VOLTS = 1.2
 ANNOTATED_SHARE = 0.95
 
 # The bench stays as committed. A wrapper one level up opens the activity file, so the
@@ -108,7 +109,7 @@ def simulate(args, binary, test):
 
 def power(args, test, saif):
     env = dict(os.environ, ODB=args.odb, SDC=args.sdc, SPEF=args.spef, SAIF=saif,
-               SCOPE="power_top/bench/dut",
+               SCOPE="power_top/bench/dut", VOLTS=str(VOLTS),
                LIBERTY=" ".join(os.path.expandvars(path) for path in args.liberty))
     log = os.path.join(args.out, f"power_{test}.log")
     with open(log, "w") as handle:
@@ -135,7 +136,22 @@ def power(args, test, saif):
           f"{groups['Sequential'] * 1e3:.3f}, combinational {groups['Combinational'] * 1e3:.3f}, "
           f"clock {groups['Clock'] * 1e3:.3f}), macros {groups['Macro'] * 1e3:.3f} mW left out, "
           f"{100 * share:.1f}% of pins annotated")
-    return cells
+
+    # Spares
+    count = re.search(r"^spares (\d+) cells, (\d+) pins on design nets, (\S+) pF, (\S+) W$", text, re.M)
+    spare = re.search(r"^spare power (\S+) (\S+) (\S+) (\S+)$", text, re.M)
+    trees = re.search(r"^spare trees (\d+) cells, (\S+) W$", text, re.M)
+    if not count or not spare or not trees:
+        fail(f"spare power of +test={test} not read, see {log}")
+    spare_cells, pins = int(count.group(1)), int(count.group(2))
+    load_pf, load_w = float(count.group(3)), float(count.group(4))
+    spare_total = float(spare.group(4))
+    print(f"power-ratio: +test={test}: {spare_cells} spare cells {spare_total * 1e3:.3f} mW "
+          f"({100 * spare_total / cells:.2f}% of the standard cells, included above), {pins} of their pins "
+          f"on design nets with {load_pf * 1e3:.1f} fF, switched there for {load_w * 1e3:.3f} mW "
+          f"(in the drivers' figures), {trees.group(1)} buffers under the spare clock gates "
+          f"{float(trees.group(2)) * 1e3:.3f} mW")
+    return cells, spare_total + load_w + float(trees.group(2))
 
 
 def main():
@@ -163,11 +179,16 @@ def main():
     print(f"power-ratio: typical corner, parasitics {os.path.relpath(args.spef, ROOT)}")
 
     binary = build(args)
-    figures = {test: power(args, test, simulate(args, binary, test)) for test in RUNS}
+    results = {test: power(args, test, simulate(args, binary, test)) for test in RUNS}
+    figures = {test: cells for test, (cells, _) in results.items()}
+    spares = {test: spare for test, (_, spare) in results.items()}
     ratio = 100 * figures["idle"] / figures["workload"]
     verdict = "PASS" if ratio <= args.limit_pct else "FAIL"
+    print(f"power-ratio: spares with their pin load and buffers idle {spares['idle'] * 1e3:.3f} mW "
+          f"({100 * spares['idle'] / figures['idle']:.2f}%), workload {spares['workload'] * 1e3:.3f} mW "
+          f"({100 * spares['workload'] / figures['workload']:.2f}%)")
     print(f"power-ratio: {verdict} idle {figures['idle'] * 1e3:.3f} mW over workload "
-          f"{figures['workload'] * 1e3:.3f} mW is {ratio:.1f}%, limit {args.limit_pct:g}%")
+          f"{figures['workload'] * 1e3:.3f} mW is {ratio:.1f}%, limit {args.limit_pct:g}%, spares included")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -20,6 +20,10 @@ BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 LATCH = re.compile(r"^sg13g2_dll\w+_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+FLOP = re.compile(r"^sg13g2_s?df\w+_\d+$")
+# Spare cells section of the specification, and the synchronizer stages that stay plain flops
+SPARE = re.compile(r"^spare_\d+_\w+$")
+SYNCHRONIZER = re.compile(r"^(u_\w+[./]u_sync_\w+|u_reset_\w+)[./]stage[12]_reg$")
 
 
 def fail(message):
@@ -89,7 +93,10 @@ def trace(path):
     started = time.time()
     design = netlist_reader.read(path, top="pn_tracker")
     connect = netlist_reader.Connectivity(design)
-    scan_flops = {name for cell, name, _ in design.instances if SCAN_FLOP.match(cell)}
+    every_flop = {name: cell for cell, name, _ in design.instances if FLOP.match(cell)}
+    spares = sorted((name for name in every_flop if SPARE.match(name)), key=natural)
+    scan_flops = {name for name, cell in every_flop.items() if SCAN_FLOP.match(cell) and name not in spares}
+    plain_flops = {name for name, cell in every_flop.items() if not SCAN_FLOP.match(cell) and name not in spares}
     chains = []
     errors = []
     on_chain = {}
@@ -117,6 +124,8 @@ def trace(path):
             if name in on_chain:
                 errors.append(f"chain {index}: {name} is already on chain {on_chain[name]}")
                 break
+            if name in spares:
+                errors.append(f"chain {index}: spare flop {name} is on the chain")
             on_chain[name] = index
             flops.append(name)
             root = clock_root(connect, connect.net(name, "CLK"), memo)
@@ -133,9 +142,19 @@ def trace(path):
                        "first": flops[0] if flops else None, "last": flops[-1] if flops else None})
     off_chain = sorted(scan_flops - set(on_chain))
     if off_chain:
-        errors.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
-    return {"netlist": path, "cells": len(design.instances), "scan_flops": len(scan_flops),
-            "chains": chains, "errors": errors, "seconds": round(time.time() - started, 1)}
+        errors.append(f"{len(off_chain)} scan flops on no chain and not spare, first {off_chain[0]}")
+    synchronizers = sorted(name for name in plain_flops if SYNCHRONIZER.match(name))
+    stray = sorted(plain_flops - set(synchronizers))
+    if stray:
+        errors.append(f"{len(stray)} plain flops neither spare nor synchronizer stages, first {stray[0]}")
+    return {"netlist": path, "cells": len(design.instances), "flops": len(every_flop),
+            "scan_flops": len(scan_flops), "chained": len(on_chain), "spare_flops": spares,
+            "synchronizer_flops": synchronizers, "chains": chains, "errors": errors,
+            "seconds": round(time.time() - started, 1)}
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 # SIMULATION
@@ -206,20 +225,27 @@ def main():
         fail(f"netlist not read: {error}")
     with open(os.path.join(args.out, "chains.json"), "w") as handle:
         json.dump(result, handle, indent=1)
-    print(f"scan-sim: {result['netlist']}, {result['cells']} cells, {result['scan_flops']} scan flops, "
+    print(f"scan-sim: {result['netlist']}, {result['cells']} cells, {result['flops']} flops, "
           f"traced in {result['seconds']} s")
+    print(f"scan-sim: {result['chained']} flops on the chains, {len(result['spare_flops'])} spare flops and "
+          f"{len(result['synchronizer_flops'])} synchronizer stages off them")
+    print(f"scan-sim: spare flops ({len(result['spare_flops'])}): {', '.join(result['spare_flops']) or 'none'}")
+    print(f"scan-sim: synchronizer stages ({len(result['synchronizer_flops'])}): "
+          f"{', '.join(result['synchronizer_flops']) or 'none'}")
     for chain in result["chains"]:
         print(f"scan-sim: chain {chain['chain']} length {chain['length']} clock {chain['clock'] or '-'}"
               f" inverting {chain['invert']} latches {chain['latches']}")
     if result["errors"]:
         for error in result["errors"]:
             print(f"scan-sim: {error}")
-        fail(f"{len(result['errors'])} chain faults in the netlist")
+        fail(f"{len(result['errors'])} scan faults in the netlist")
 
     binary = build(args)
     simulate(args, result, binary)
     total = sum(chain["length"] for chain in result["chains"])
-    print(f"scan-sim: PASS {CHAINS} chains, {total} flops, every chain shifts through in exactly its length")
+    print(f"scan-sim: PASS {CHAINS} chains, {total} flops, every chain shifts through in exactly its length, "
+          f"every flop on a chain but {len(result['spare_flops'])} spares and "
+          f"{len(result['synchronizer_flops'])} synchronizer stages")
 
 
 if __name__ == "__main__":

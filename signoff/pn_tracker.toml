@@ -68,7 +68,8 @@ reason = "the RTL leaves scan_in unread and ties scan_out low, and the flow stit
 
 # HAND-OFF VIEWS
 # The small views in views/ are copied from make views on the eco variant (make views-commit), and
-# a fresh make views must give them again.
+# a fresh make views must give them again. The CSV files are the pin table, the scan chains and the
+# spare table.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/views/eco/*.lef"

@@ -150,9 +150,16 @@ proc clock_port {inst} {
 }
 
 # TRACE
+# Spare flops stay out of the chains, so a chain that reaches one fails.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[cell_role [$inst getMaster]] eq "scan_flop"} {
+  if {[cell_role [$inst getMaster]] ne "scan_flop"} {
+    continue
+  }
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -263,4 +270,4 @@ foreach row $rows {
 }
 close $out
 file rename -force $::env(VIEWS_OUT).new $::env(VIEWS_OUT)
-puts "scan_chains: [dict size $scan_flops] scan flops on $chain_count chains, $::env(VIEWS_OUT)"
+puts "scan_chains: [dict size $scan_flops] scan flops on $chain_count chains, $spare_flops spare flops on none, $::env(VIEWS_OUT)"
