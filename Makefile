@@ -48,6 +48,7 @@ ci-function:
 
 ci-flow: flow-ci
 	$(MAKE) early
+	$(MAKE) find-spares-test SPARES_TEST_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 ci-reference: sky130-synth
 	$(PYTHON) scripts/compare_builds.py --out build/compare -j 3
