@@ -198,10 +198,11 @@ chains, whether it is used or not.
 Fill and density
 ----------------
 
-The block carries its own fill on Metal1 to TopMetal1, and Activ and GatPoly fill where no cell
-lies. The abstract covers Metal1 to TopMetal1 over the whole die, so the chip's fill does not
-reach into the block. TopMetal2 is left to the chip, and its fill and density over the block are
-the chip's.
+The block carries its own fill on Metal1 to TopMetal1, and Activ fill where no cell lies. The
+abstract covers Metal1 to TopMetal1 over the whole die, so the chip's fill does not reach into the
+block, and the block has to meet the kit's density rules on its own, in every window that the chip
+may lay over it. TopMetal2 is left to the chip, and its fill and density over the block are the
+chip's.
 
 ``make fill`` (``flow/fill.mk``) runs ``flow/fill/fill.py`` on the eco variant's ``6_final.gds``
 after the ECO rounds and writes ``build/fill/eco/pn_tracker.gds``. That file is the GDS that
@@ -209,81 +210,102 @@ sign-off reads (``files.gds``) and the GDS of the hand-off views. The database a
 stay as they are. The fill is drawn as plain boxes on each layer's fill datatype (22) in the top
 cell, with no cell of its own, so that the GDS still holds exactly the database's cells. The kit's
 ``filler.py`` is not used, because it fills only inside a seal ring and places its fill as cell
-instances.
+instances. The script fills one layer per process (``FILL_JOBS``, four by default) and writes the
+boxes in a fixed order.
 
 .. list-table::
    :header-rows: 1
 
-   * - layer
-     - fill shape (um)
+   * - layer and pass
+     - fill shapes (um), largest first
      - space between fill (um)
      - space to other shapes (um)
      - kept out of
-   * - Metal1, Metal3, Metal5
+   * - Metal1, Metal3, Metal5, first pass
      - 2.0 x 5.0
      - 1.2
      - 1.0
      - the memories (Metal1 and Metal3)
-   * - Metal2, Metal4
+   * - Metal2, Metal4, first pass
      - 5.0 x 2.0
      - 1.2
      - 1.0
      - the memories
+   * - Metal1 to Metal5, second pass
+     - 5.0 x 2.0, 2.0 x 5.0, 2.0 x 2.0, 1.0 x 5.0, 5.0 x 1.0, 1.0 x 2.0, 2.0 x 1.0, 1.0 x 1.0
+     - 0.42
+     - 0.42
+     - the memories (Metal1 to Metal4)
    * - TopMetal1
-     - 10.0 x 5.0
+     - 10.0 x 10.0, 10.0 x 5.0, 5.0 x 10.0, 5.0 x 5.0
      - 3.0
-     - 4.9
+     - 3.0
      -
    * - Activ
      - 3.4 x 3.4
-     - 1.6, rows at 7.0
-     - 1.1
-     - every cell outline
-   * - GatPoly
-     - 5.0 x 1.4
-     - 0.8, rows at 7.0
+     - 1.0
      - 1.1
      - every cell outline
 
-The metal shapes and spacings are the platform's fill rules (``fill.json``), and the Activ
-and GatPoly ones come from the kit's rule values (``AFil`` and ``GFil``). A few points are not
-obvious:
+The first pass is the platform's fill shape at the platform's spacings (``fill.json``). The second
+pass fills what the first left with smaller shapes at the kit's least spacings (``MFil.b`` and
+``MFil.c``), so fill comes within 0.42 um of a wire only where the first shape did not fit. Each
+shape is placed with KLayout's ``fill_region_multi``, which fits the pattern to each free polygon
+and shifts it between rounds until nothing more fits. A few points are not obvious:
 
-- Metal1 to Metal4 are drawn inside the memories, so their fill keeps 1.0 um off each memory's
-  outline. Metal5 and TopMetal1 fill runs over them, as the block's Metal5 straps already do.
-  The script stops if a memory has shapes above Metal4.
+- The kit's SG13G2 Layout Rules (section 5.18, Metal(n):filler) and its extra rules deck hold
+  metal fill to 1.0 um width and 0.42 um space. The kit's rule values file lists 2.0 and 0.6 um under ``MFil_a1`` and ``MFil_b``, which no deck
+  checks. We follow the document, as sign-off's deck does. Activ fill keeps the values file's
+  1.0 um between squares, which is above the document's 0.42 um.
+- The cells' own Metal1 is read through the hierarchy, so Metal1 fill lands wherever a shape fits
+  0.42 um from every cell shape. In practice that is the open interior of the filler cells between
+  their supply rails (2.5 um of height) and the halos and channels. Only metal goes over a cell.
+- Metal1 to Metal4 are drawn inside the memories, so their fill keeps off each memory's outline by
+  the pass's spacing. Metal5 and TopMetal1 fill runs over them, as the block's Metal5 straps
+  already do. The script stops if a memory has shapes above Metal4.
+- TopMetal1 fill keeps 3.0 um from the supply straps (``TM1Fil.c``). The platform's 4.9 um is the
+  kit's spacing to TRANS (``TM1Fil.d``), which is kept to TRANS only.
+- Activ fill is placed only outside every cell's outline grown by 1.1 um, which covers the kit's
+  spacing to Activ, GatPoly, Cont and NWell. A device layer over a cell would change the cell. In
+  practice that leaves the memories' halos and channels and the strip between core and die edge.
+- GatPoly gets no fill, because it meets its global minimum without any (21.9% against 15%).
 - No fill lies within 1.0 um of the die edge, so that a chip wire that meets a pin at the edge
   keeps its spacing to the block's fill.
-- Activ and GatPoly fill are placed only outside every cell's outline grown by 1.1 um, which
-  covers the kit's spacing to Activ, GatPoly, Cont and NWell. A device layer over a cell would
-  change the cell. In practice that leaves the memories' halos and channels and the strip between
-  core and die edge. Rows of Activ squares alternate with rows of GatPoly bars 1.1 um apart, so
-  GatPoly fill never crosses Activ fill.
 - The fill shapes float. None is tied to a supply.
 
-On r11's layout the fill has these shapes:
+On r12's layout the fill has these shapes:
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - shapes added
+     - of which first pass
    * - Metal1
+     - 95,009
      - 2,510
    * - Metal2
-     - 27,048
+     - 159,323
+     - 30,583
    * - Metal3
-     - 26,654
+     - 125,836
+     - 31,460
    * - Metal4
-     - 70,898
+     - 182,305
+     - 81,243
    * - Metal5
-     - 56,104
+     - 192,032
+     - 88,065
    * - TopMetal1
-     - 10,859
+     - 13,417
+     - 11,184 (10 x 10 um)
    * - Activ
-     - 5,595
-   * - GatPoly
-     - 5,772
+     - 9,993
+     -
+
+Three builds on r12's layout took 415 and 453 s with four jobs and 483 s with three, with at
+most 3.9 GB over the five processes (sampled every 2 s), and gave the same bytes. The second pass takes most of the time,
+about 30 s for each shape on each metal layer.
 
 Density
 ~~~~~~~
@@ -291,11 +313,102 @@ Density
 The kit's density rules are judged on the whole die (3.761 mm2) and on windows of 800 x 800 um at
 a 400 um step, with one more row and column flush with the top and right edges (18 windows on
 this die). ``make fill-density`` measures each layer as the kit's deck counts it (drawn and fill
-shapes, less slits) with ``flow/fill/density.py``, before and after fill, and runs the kit's
-density deck (``run_drc.py --density_only``) on the filled GDS. The figures below come from
-these steps on r11's layout and its fill, run one by one with the target's commands
-(``density.py`` took about 300 s for each GDS on one thread). Before fill, our figures equal
-those that the kit's deck reports for every rule it flags on r11's ``6_final.gds``.
+shapes, less slits) with ``flow/fill/density.py``, before and after fill, runs the kit's density
+deck (``run_drc.py --density_only``) on the filled GDS, and runs the window check described below
+on the filled GDS. All figures in this section come from r12's layout. The release layout of r13
+will be measured with the same commands.
+
+The first fill design (the platform's shapes alone, on one grid over the die, with Activ and
+GatPoly rows taking turns) missed twelve rules on r12's layout. The least window of each layer lay
+here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules missed
+     - least window (um, lower left)
+     - density (%)
+     - memory in the window (%)
+     - what lies there
+   * - AFil.g
+     - 1200, 0
+     - 33.68
+     - 31.6
+     - logic and both memory types
+   * - M1.j
+     - 800, 0
+     - 25.42
+     - 22.7
+     - logic and three 64 x 64 memories
+   * - M2.j, M2Fil.h
+     - 0, 400
+     - 14.22
+     - 1.4
+     - logic at the west edge
+   * - M3.j, M3Fil.h
+     - 0, 400
+     - 18.61
+     - 1.4
+     - logic at the west edge
+   * - M4.j, M4Fil.h
+     - 0, 400
+     - 19.57
+     - 1.4
+     - logic at the west edge
+   * - M5.j, M5Fil.h
+     - 400, 400
+     - 20.10
+     - 17.6
+     - logic and two 64 x 64 memories
+   * - TM1.c
+     - 1200, 400
+     - 20.96
+     - 30.3
+     - logic and both memory types
+   * - TM2.c
+     - every window
+     - 0.00
+     -
+     - the chip's layer
+
+AFil.g, M1.j and TM1.c are global rules, so the window only shows where the layer is thinnest.
+The memories themselves are dense enough on every layer they draw. Their own density with no fill
+(read from the kit's SRAM GDS) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (%)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (%)
+   * - Activ
+     - 40.86
+     - 35.08
+   * - GatPoly
+     - 18.85
+     - 20.27
+   * - Metal1
+     - 40.45
+     - 38.41
+   * - Metal2
+     - 35.03
+     - 38.04
+   * - Metal3
+     - 38.53
+     - 41.35
+   * - Metal4
+     - 46.19
+     - 47.86
+   * - Metal5, TopMetal1
+     - 0.00
+     - 0.00
+
+So no rule was missed because of a memory. The logic was the thin part, where the first design
+left every gap narrower than about 4 um between wires empty, and the first design reached at most
+50% of open area.
+
+The second design (the tables above) gives these figures on r12's layout, each reading before
+fill, then with the first design, then with the second:
 
 .. list-table::
    :header-rows: 1
@@ -306,94 +419,190 @@ those that the kit's deck reports for every rule it flags on r11's ``6_final.gds
      - global (%)
      - least window (%)
      - greatest window (%)
-     - missed after fill
+     - missed, first design
+     - missed, second design
    * - Activ
      - AFil.g, g1, g2, g3
      - 35 to 55, windows 25 to 65
-     - 32.89 to 34.61
-     - 31.58 to 33.68
-     - 36.73 to 37.20
+     - 32.89, 34.61, 35.96
+     - 31.58, 33.68, 34.70
+     - 36.73, 37.20, 39.04
      - AFil.g
+     - none
    * - GatPoly
      - GFil.g
      - 15 or more
-     - 21.90 to 22.98
-     - 18.31 to 20.02
-     - 25.35 to 25.70
+     - 21.90, 22.98, 21.90
+     - 18.31, 20.02, 18.31
+     - 25.35, 25.70, 25.35
+     - none
      - none
    * - Metal1
      - M1.j, k, M1Fil.h, k
      - 35 to 60, windows 25 to 75
-     - 27.85 to 28.51
-     - 24.72 to 25.42
-     - 31.99 to 31.99
+     - 27.85, 28.51, 47.31
+     - 24.72, 25.42, 43.70
+     - 31.99, 31.99, 50.21
      - M1.j
+     - none
    * - Metal2
      - M2.j, k, M2Fil.h, k
      - 35 to 60, windows 25 to 75
-     - 15.85 to 23.04
-     - 9.07 to 14.22
-     - 22.98 to 26.54
+     - 15.85, 23.04, 37.61
+     - 9.07, 14.22, 31.70
+     - 22.98, 26.54, 40.24
      - M2.j, M2Fil.h
+     - none
    * - Metal3
      - M3.j, k, M3Fil.h, k
      - 35 to 60, windows 25 to 75
-     - 19.43 to 26.52
-     - 11.53 to 18.61
-     - 26.51 to 30.04
+     - 19.43, 26.52, 39.47
+     - 11.53, 18.61, 33.84
+     - 26.51, 30.04, 41.04
      - M3.j, M3Fil.h
+     - none
    * - Metal4
      - M4.j, k, M4Fil.h, k
      - 35 to 60, windows 25 to 75
-     - 13.45 to 32.31
-     - 2.72 to 19.57
-     - 23.53 to 37.50
+     - 13.45, 32.31, 50.18
+     - 2.72, 19.57, 48.52
+     - 23.53, 37.50, 51.33
      - M4.j, M4Fil.h
+     - none
    * - Metal5
      - M5.j, k, M5Fil.h, k
      - 35 to 60, windows 25 to 75
-     - 11.92 to 26.84
-     - 7.52 to 20.10
-     - 17.02 to 29.36
+     - 11.92, 26.84, 52.63
+     - 7.52, 20.10, 48.20
+     - 17.02, 29.36, 54.91
      - M5.j, M5Fil.h
+     - none
    * - TopMetal1
      - TM1.c, d
      - 25 to 70
-     - 9.61 to 24.04
-     - 5.79 to 20.96
-     - 16.61 to 25.55
+     - 9.61, 24.04, 42.16
+     - 5.79, 20.96, 35.72
+     - 16.61, 25.55, 46.64
      - TM1.c
+     - none
    * - TopMetal2
      - TM2.c, d
      - 25 to 70
-     - 0.00 to 0.00
-     - 0.00 to 0.00
-     - 0.00 to 0.00
+     - 0.00, 0.00, 0.00
+     - 0.00, 0.00, 0.00
+     - 0.00, 0.00, 0.00
+     - TM2.c
      - TM2.c (the chip's layer)
 
-Each figure reads before fill to after fill. Window limits apply to Activ and to Metal1 to
-Metal5 only, and GatPoly, TopMetal1 and TopMetal2 have a global rule alone. The kit's deck on
-the filled GDS flags exactly the twelve rules in the last column (587 s on two threads), and on
-r11's ``6_final.gds`` the same ones and M1Fil.h.
+Window limits apply to Activ and to Metal1 to Metal5 only, and GatPoly, TopMetal1 and
+TopMetal2 have a global rule alone. GatPoly reads the same before fill and with the second design,
+which adds none. The kit's deck on the second design's GDS flags TM2.c alone (401 s on two
+threads), where it flagged twelve rules with the first design. ``density.py`` took 270 s on the
+GDS without fill and 314 s on the filled GDS, on one thread each, and its figures for the deck's
+windows equal those of the window check below. Every rule of the kit on Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1 is met with a margin of at least 0.96 points (AFil.g, 35.96% against 35%), so
+no rule had to be listed as a limit.
 
-The fill raises every metal layer by 0.7 (Metal1) to 18.9 (Metal4) points, but no metal layer
-reaches its 35% global minimum:
+Because fill close to wires adds the most coupling, we also tried the second pass at the first
+pass's 1.0 um from other shapes (``fill.py --second-to-wire-um 1.0``). On r12's layout Metal1,
+Metal4 and Metal5 still reach 37.43, 45.65 and 45.71% globally, but Metal2 and Metal3 fall to
+30.63 and 33.11% and miss their windows in 2,564 and 583 places (least 21.37 and 23.80%, both
+at the west edge). The 0.42 um spacing is therefore needed on Metal2 and Metal3 at least.
 
-- Metal1 is taken by the cells' rails and pins wherever there are rows, so its fill fits
-  mostly in the halos, the channels and the edge strip.
-- Metal1 to Metal4 get no fill over the memories, which cover a quarter of the die.
-- The flow's fill shape (2 x 5 um at 1.2 um, 1.0 um from any wire) covers at most 50% of open
-  area and leaves every gap between wires narrower than 4 um empty. Before fill, the least
-  windows of Metal2 to Metal5 lay on the west edge over the logic, where we expect most gaps to
-  be that narrow. A second pass with smaller shapes and the kit's 0.42 um spacing to wires would
-  be needed there.
-- TopMetal1 misses by one point because its fill keeps 4.9 um off the 64 supply straps.
-- Activ fill fits only outside the cells, and its rows alternate with GatPoly rows. GatPoly
-  passes without fill, so Activ-only rows would add about 0.7 points and reach about 35.3%
-  (estimated from the pattern, not run).
+Windows at any offset
+~~~~~~~~~~~~~~~~~~~~~
 
-TopMetal2 is empty in the block and its density is the chip's. Sign-off's density check
-(``[decks] density``) therefore stays off.
+The kit's deck places its windows from the GDS's lower left corner, but in the chip the windows
+fall over the block at any offset, and the chip's fill cannot enter the block. ``make fill-density``
+therefore runs ``flow/fill/window_density.py`` on the filled GDS. It holds every 800 x 800 um
+window that lies wholly inside the die, at a step of 20 um or less in x and y, to the kit's window
+limits for Activ (AFil.g2, g3) and Metal1 to Metal5 (MxFil.h, k), read from the same rule values
+file as the deck. Each layer's area is summed on a grid of tiles by KLayout's tiling processor,
+and the windows are summed from that grid by a summed-area table. Each 20 um tile is split where
+the same lattice taken from the top right corner crosses it, so windows flush with the right and
+top edges are included, and the deck's own 18 windows are among those measured. The check fails,
+naming the layer and the least window, when a window misses a limit, and it also fails when it
+cannot read the GDS or the rule values, when a layer has no drawn shapes, or when the tiles do not
+add up.
+
+On r12's layout with the second design it measures 12,284 windows per layer (39 s on four
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limits (%)
+     - least window (%)
+     - at (um, lower left)
+     - greatest window (%)
+     - at (um, lower left)
+   * - Activ
+     - 25 to 65
+     - 34.33
+     - 1644.64, 378.46
+     - 39.85
+     - 800.00, 500.00
+   * - Metal1
+     - 25 to 75
+     - 43.69
+     - 1644.64, 720.00
+     - 50.50
+     - 844.64, 0.00
+   * - Metal2
+     - 25 to 75
+     - 31.21
+     - 144.64, 340.00
+     - 40.41
+     - 860.00, 0.00
+   * - Metal3
+     - 25 to 75
+     - 32.91
+     - 184.64, 360.00
+     - 41.24
+     - 860.00, 0.00
+   * - Metal4
+     - 25 to 75
+     - 47.39
+     - 864.64, 520.00
+     - 51.38
+     - 1640.00, 218.46
+   * - Metal5
+     - 25 to 75
+     - 47.40
+     - 780.00, 660.00
+     - 55.01
+     - 1640.00, 20.00
+
+Over the deck's 18 windows the same script gives the deck's own least and greatest figures.
+The least windows at an offset lie up to 1.1 points (Metal4) below the least of the deck's
+windows, so a block that passes on the deck's grid alone can still miss in the chip. With the
+second design every layer keeps at least 6 points of margin at any offset.
+
+We ran the check on bad inputs from r12's layout, with the target's command (``build/fill/bad``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - exit status
+     - what it reported
+   * - ``6_final.gds``, no fill
+     - 1
+     - Metal1 misses in 11 windows (least 24.71% at 860, 0), Metal2 to Metal5 in most or all
+       windows (least 9.07, 11.53, 2.72 and 7.52%)
+   * - the filled GDS with its Metal2 fill deleted
+     - 1
+     - Metal2 alone misses, in all 12,284 windows (least 9.07% at 0, 738.46)
+   * - a GDS path that does not exist
+     - 2
+     - the file cannot be read
+   * - a rule values file without the window keys
+     - 1
+     - each of the six layers, with the missing keys
+
+Sign-off's density check (``[decks] density``) stays off, because TopMetal2 is empty in the block
+and TM2.c, a rule on the chip's layer, fails on the block alone.
 
 Sign-off on the filled GDS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,6 +6,7 @@ FILL_VARIANT ?= eco
 FILL_RESULTS ?= build/flow/results/ihp-sg13g2/pn_tracker/$(FILL_VARIANT)
 FILL_DIR = build/fill/$(FILL_VARIANT)
 FILL_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+FILL_JOBS ?= 4
 FILL_OPENROAD = openroad -threads 1 -exit -no_splash -no_init
 FILL_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 FILL_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -18,7 +19,7 @@ fill: $(FILL_DIR)/pn_tracker.gds
 $(FILL_DIR)/pn_tracker.gds: $(FILL_RESULTS)/6_final.gds flow/fill/fill.py
 	mkdir -p $(FILL_DIR)
 	set -o pipefail; $(FILL_PYTHON) flow/fill/fill.py --gds $< --out $@.new --top pn_tracker \
-		--fill-rules $(FILL_RULES) --drc-rules $(FILL_DRC_RULES) 2>&1 | tee $(FILL_DIR)/fill.log
+		--fill-rules $(FILL_RULES) --drc-rules $(FILL_DRC_RULES) --jobs $(FILL_JOBS) 2>&1 | tee $(FILL_DIR)/fill.log
 	mv $@.new $@
 	sha256sum $@ | tee -a $(FILL_DIR)/fill.log
 
@@ -26,7 +27,11 @@ $(FILL_DIR)/pn_tracker.gds: $(FILL_RESULTS)/6_final.gds flow/fill/fill.py
 # Our figures for the table in the integration notes, before and after fill,
 # and the kit's own density deck on the filled GDS. The deck exits with 1 when
 # a rule is missed, which is accepted only together with its list of rules.
-fill-density: $(FILL_DIR)/density_unfilled.csv $(FILL_DIR)/density_filled.csv $(FILL_DIR)/density_deck/rules.txt
+# The deck's windows start at the GDS's lower left corner, but the chip's
+# windows fall over the block at any offset, so every window inside the die
+# at a 20 um step is held to the same limits, and any miss stops the target.
+fill-density: $(FILL_DIR)/density_unfilled.csv $(FILL_DIR)/density_filled.csv $(FILL_DIR)/density_deck/rules.txt \
+	$(FILL_DIR)/window_density.csv
 
 $(FILL_DIR)/density_unfilled.csv: $(FILL_RESULTS)/6_final.gds flow/fill/density.py
 	mkdir -p $(FILL_DIR)
@@ -34,6 +39,11 @@ $(FILL_DIR)/density_unfilled.csv: $(FILL_RESULTS)/6_final.gds flow/fill/density.
 
 $(FILL_DIR)/density_filled.csv: $(FILL_DIR)/pn_tracker.gds flow/fill/density.py
 	$(FILL_PYTHON) flow/fill/density.py --gds $< --top pn_tracker --drc-rules $(FILL_DRC_RULES) --out $@
+
+$(FILL_DIR)/window_density.csv: $(FILL_DIR)/pn_tracker.gds flow/fill/window_density.py
+	set -o pipefail; $(FILL_PYTHON) flow/fill/window_density.py --gds $< --top pn_tracker --drc-rules $(FILL_DRC_RULES) \
+		--tile-um 20 --threads $(FILL_JOBS) --out $@.new 2>&1 | tee $(FILL_DIR)/window_density.log
+	mv $@.new $@
 
 $(FILL_DIR)/density_deck/rules.txt: $(FILL_DIR)/pn_tracker.gds
 	rm -rf $(FILL_DIR)/density_deck

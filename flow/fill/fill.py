@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import multiprocessing
 import sys
 import time
 
@@ -8,7 +9,6 @@ import klayout.db as kdb
 
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
-SLIT_DATATYPE = 24
 
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
@@ -17,6 +17,16 @@ FRONT_END_KEEPOUT = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (28, 0), 
 # Metal1 to Metal4 are drawn inside the memories, so their fill keeps out of
 # every macro. Metal5 and TopMetal1 run over them in the block's own grid.
 MACRO_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
+
+# The rule document and the deck's extra rules hold Metal(n) fill to 1.0 um
+# width and 0.42 um space (MFil.a1, MFil.b). The rule values file gives 2.0
+# and 0.6 under MFil_a1 and MFil_b, which no deck checks, so the second
+# pass keeps to the document's values.
+METAL_FILL_SPACE = 0.42
+
+# Second pass shapes in um, largest first, each tried until none fits
+METAL_CASCADE = [(5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.0, 5.0), (5.0, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
+TOP_CASCADE = [(10.0, 10.0), (10.0, 5.0), (5.0, 10.0), (5.0, 5.0)]
 
 
 def shapes_below(top, index, macros):
@@ -38,39 +48,124 @@ def layer_region(layout, top, layer, macros, skip=()):
         info = layout.get_info(index)
         if info.layer == layer and info.datatype not in skip:
             region += shapes_below(top, index, macros)
+    region.merge()
     return region
 
 
-def grid(frame, width, height, step_x, step_y, offset_x=0, offset_y=0):
+def fill_pass(frame, keepouts, width, height, space):
+    # Boxes of width x height at least space apart, each at least the given
+    # distance from its keepout. KLayout places them polygon by polygon and
+    # shifts the pattern between rounds until nothing more fits.
+    halo = space // 2
+    region = frame.sized(halo)
+    for keepout, distance in keepouts:
+        region -= keepout.sized(distance - halo)
+
+    # Most gaps between wires are too small for the shape. Dropping them first
+    # spares the fill from visiting each one in every round.
+    core = region.sized(-(width // 2 + halo - 1), -(height // 2 + halo - 1), 2)
+    region = region.interacting(core)
+    scratch = kdb.Layout()
+    holder = scratch.create_cell("holder")
+    pattern = scratch.create_cell("pattern")
+    holder.fill_region_multi(region, pattern.cell_index(), kdb.Box(-halo, -halo, width + halo, height + halo),
+                             kdb.Vector(width + space, 0), kdb.Vector(0, height + space), kdb.Vector(0, 0),
+                             None, kdb.Box())
     boxes = kdb.Region()
-    y = frame.bottom + offset_y
-    while y + height <= frame.top:
-        x = frame.left + offset_x
-        while x + width <= frame.right:
-            boxes.insert(kdb.Box(x, y, x + width, y + height))
-            x += step_x
-        y += step_y
+    for instance in holder.each_inst():
+        for trans in instance.cell_inst.each_trans():
+            boxes.insert(kdb.Box(0, 0, width, height).transformed(trans))
     return boxes
 
 
-def place(layout, top, layer, boxes):
-    ordered = sorted(boxes.each(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left))
-    shapes = top.shapes(layout.layer(layer, FILL_DATATYPE))
-    for polygon in ordered:
-        shapes.insert(polygon.bbox())
-    return len(ordered)
+def cascade(frame, keepouts, shapes, space, units, name):
+    placed = kdb.Region()
+    for width, height in shapes:
+        start = time.time()
+        boxes = fill_pass(frame, keepouts + [(placed, units(space))], units(width), units(height), units(space))
+        placed += boxes
+        print(f"fill: {name} {boxes.count()} of {width} x {height} um, {time.time() - start:.0f} s", flush=True)
+    return placed
+
+
+def fill_layer(job):
+    gds, top_name, name, settings = job
+    start = time.time()
+    layout = kdb.Layout()
+    layout.read(gds)
+    top = layout.cell(top_name)
+    dbu = layout.dbu
+
+    def units(value):
+        return int(round(value / dbu))
+
+    macro_cells, macros = [], kdb.Region()
+    outlines = kdb.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("VIA_"):
+            continue
+        outlines.insert(instance.bbox())
+        if instance.cell.name.startswith("RM_"):
+            macros.insert(instance.bbox())
+            macro_cells.append(instance.cell_index)
+    macro_cells = sorted(set(macro_cells))
+    macros.merge()
+    trans = flat_region(layout, top, *TRANS, macro_cells)
+    frame = kdb.Region(top.bbox().enlarged(-units(settings["edge"]), -units(settings["edge"])))
+
+    if name == "Activ":
+        # Only outside every cell's outline, since a device layer over a cell
+        # would change it. The outlines hold every front-end shape of the
+        # cells, so only the top cell's own are read.
+        keepouts = [(outlines.merged(), units(settings["front_space"])), (trans, units(settings["trans"]))]
+        for layer, datatype in FRONT_END_KEEPOUT + [(1, NOFILL_DATATYPE)]:
+            index = layout.find_layer(layer, datatype)
+            if index is not None:
+                margin = 0 if datatype == NOFILL_DATATYPE else settings["front_space"]
+                keepouts.append((kdb.Region(top.shapes(index)), units(margin)))
+        size = units(settings["size"])
+        placed = fill_pass(frame, keepouts, size, size, units(settings["space"]))
+        note = f"{settings['size']} um squares at {settings['space']} um"
+    else:
+        layer = settings["layer"]
+        drawn = layer_region(layout, top, layer, macro_cells, skip=(FILL_DATATYPE,))
+        drawn += flat_region(layout, top, *NO_METAL_FILL, macro_cells)
+        keepouts = [(trans, units(settings["trans"]))]
+        if name in MACRO_LAYERS:
+            drawn += macros
+        if name == "TopMetal1":
+            placed = cascade(frame, keepouts + [(drawn, units(settings["space_to_wire"]))], TOP_CASCADE,
+                             settings["space"], units, name)
+            note = f"{TOP_CASCADE[0][0]} to {TOP_CASCADE[-1][0]} um at {settings['space']} um"
+        else:
+            # First the platform's shape at its own spacings, then the
+            # smaller shapes at the kit's least spacings in what is left.
+            first = fill_pass(frame, keepouts + [(drawn, units(settings["first_to_wire"]))],
+                              units(settings["first_width"]), units(settings["first_height"]),
+                              units(settings["first_space"]))
+            print(f"fill: {name} {first.count()} of {settings['first_width']} x {settings['first_height']} um, "
+                  f"{time.time() - start:.0f} s", flush=True)
+            second = cascade(frame, keepouts + [(drawn, units(settings["space_to_wire"])),
+                                                (first, units(settings["space"]))],
+                             METAL_CASCADE, settings["space"], units, name)
+            placed = first + second
+            note = f"{first.count()} of {settings['first_width']} x {settings['first_height']} um"
+    boxes = sorted((box.bottom, box.left, box.top, box.right) for box in (polygon.bbox() for polygon in placed.each()))
+    return name, settings.get("layer", 1), boxes, f"{note}, {time.time() - start:.0f} s"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Add metal, Activ and GatPoly fill to a block's GDS.")
+    parser = argparse.ArgumentParser(description="Add metal and Activ fill to a block's GDS.")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--fill-rules", required=True, help="the platform's fill.json")
     parser.add_argument("--drc-rules", required=True, help="the kit's sg13g2_tech_default.json")
     parser.add_argument("--layers", nargs="+",
-                        default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"])
+                        default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Activ"])
     parser.add_argument("--edge-um", type=float, default=1.0, help="fill-free strip inside the die edge")
+    parser.add_argument("--jobs", type=int, default=1, help="layers filled at the same time")
+    parser.add_argument("--second-to-wire-um", type=float, help="second pass space to other shapes, MFil.c if not given")
     args = parser.parse_args()
 
     start = time.time()
@@ -82,36 +177,19 @@ def main():
         return 1
     dbu = layout.dbu
 
-    def units(value):
-        return int(round(value / dbu))
-
     with open(args.fill_rules) as text:
         metal_rules = json.load(text)["layers"]
     with open(args.drc_rules) as text:
         drc = json.load(text)["drc_rules"]
 
     die = top.bbox()
-    frame = die.enlarged(-units(args.edge_um), -units(args.edge_um))
     print(f"fill: {args.top} die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, "
           f"fill frame {args.edge_um} um inside the edge")
 
-    # CELL OUTLINES
+    # MEMORY LAYERS
     # The memories' own shapes are never read: their whole outline is kept
     # free on the layers that they use, and they use none above Metal4.
-    macros = kdb.Region()
-    macro_cells = set()
-    outlines = kdb.Region()
-    for instance in top.each_inst():
-        name = instance.cell.name
-        if name.startswith("VIA_"):
-            continue
-        outlines.insert(instance.bbox())
-        if name.startswith("RM_"):
-            macros.insert(instance.bbox())
-            macro_cells.add(instance.cell_index)
-    outlines.merge()
-    macros.merge()
-    macro_cells = sorted(macro_cells)
+    macro_cells = sorted({instance.cell_index for instance in top.each_inst() if instance.cell.name.startswith("RM_")})
     for index in macro_cells:
         used = [layout.get_info(layer).layer for layer in layout.layer_indexes()
                 if not layout.cell(index).bbox_per_layer(layer).empty()]
@@ -119,57 +197,39 @@ def main():
         if above:
             print(f"fill: {layout.cell(index).name} has shapes on {', '.join(above)}")
             return 1
-    trans = flat_region(layout, top, *TRANS, macro_cells)
-    no_metal_fill = flat_region(layout, top, *NO_METAL_FILL, macro_cells)
-    counts = {}
 
-    # METAL FILL
+    # SETTINGS PER LAYER
+    jobs = []
     for name in args.layers:
-        rule = metal_rules[name]
-        shape = rule["non-opc"]
-        layer = rule["layer"]
-        width, height = units(shape["width"][0]), units(shape["height"][0])
-        space_fill, space_other = units(shape["space_to_fill"]), units(shape["space_to_non_fill"])
-        step = time.time()
-        keepout = layer_region(layout, top, layer, macro_cells, skip=(FILL_DATATYPE,)).sized(space_other)
-        keepout += trans.sized(units(drc["MFil_d"] if name.startswith("Metal") else drc["TM1Fil_d"]))
-        keepout += no_metal_fill
-        if name in MACRO_LAYERS:
-            keepout += macros.sized(space_other)
-        free = kdb.Region(frame) - keepout
-        boxes = grid(frame, width, height, width + space_fill, height + space_fill).inside(free)
-        counts[name] = place(layout, top, layer, boxes)
-        print(f"fill: {name} {counts[name]} shapes of {shape['width'][0]} x {shape['height'][0]} um, "
-              f"{time.time() - step:.0f} s")
+        settings = {"edge": args.edge_um}
+        if name == "Activ":
+            settings.update(size=drc["AFil_size_x"], space=drc["AFil_b"],
+                            front_space=max(drc["AFil_c"], drc["AFil_d"], drc["AFil_c1"]), trans=drc["AFil_e"])
+        elif name == "TopMetal1":
+            settings.update(layer=metal_rules[name]["layer"], space=drc["TM1Fil_b"], space_to_wire=drc["TM1Fil_c"],
+                            trans=drc["TM1Fil_d"])
+        else:
+            shape = metal_rules[name]["non-opc"]
+            settings.update(layer=metal_rules[name]["layer"], first_width=shape["width"][0],
+                            first_height=shape["height"][0], first_space=shape["space_to_fill"],
+                            first_to_wire=shape["space_to_non_fill"], space=METAL_FILL_SPACE,
+                            space_to_wire=args.second_to_wire_um or drc["MFil_c"], trans=drc["MFil_d"])
+        jobs.append((args.gds, args.top, name, settings))
 
-    # ACTIV AND GATPOLY FILL
-    # Only outside every cell's outline, since a device layer over a cell would
-    # change it. The outlines hold every front-end shape of the cells, so only
-    # the top cell's own are read. Rows of Activ squares alternate with rows
-    # of GatPoly bars.
-    step = time.time()
-    front_space = units(max(drc["AFil_c"], drc["AFil_d"], drc["GFil_d"], drc["GFil_e"]))
-    keepout = outlines.sized(front_space) + trans.sized(units(max(drc["AFil_e"], drc["GFil_f"])))
-    for layer, datatype in FRONT_END_KEEPOUT + [(1, NOFILL_DATATYPE), (5, NOFILL_DATATYPE)]:
-        index = layout.find_layer(layer, datatype)
-        if index is not None:
-            margin = 0 if datatype == NOFILL_DATATYPE else front_space
-            keepout += kdb.Region(top.shapes(index)).sized(margin)
-    free = kdb.Region(frame) - keepout
-    activ = units(drc["AFil_size_x"])
-    bar_width, bar_height = units(drc["GFil_size_x"]), units(drc["GFil_size_y"])
-    gap = units(drc["AFil_c"])
-    row = activ + gap + bar_height + gap
-    activ_boxes = grid(frame, activ, activ, activ + units(drc["AFil_space"]), row).inside(free)
-    bar_boxes = grid(frame, bar_width, bar_height, bar_width + units(drc["GFil_c"]), row,
-                     offset_y=activ + gap).inside(free)
-    counts["Activ"] = place(layout, top, 1, activ_boxes)
-    counts["GatPoly"] = place(layout, top, 5, bar_boxes)
-    print(f"fill: Activ {counts['Activ']} squares of {drc['AFil_size_x']} um, GatPoly {counts['GatPoly']} bars of "
-          f"{drc['GFil_size_x']} x {drc['GFil_size_y']} um, {time.time() - step:.0f} s")
+    # FILL
+    with multiprocessing.Pool(max(1, min(args.jobs, len(jobs)))) as pool:
+        results = sorted(pool.imap_unordered(fill_layer, jobs), key=lambda result: args.layers.index(result[0]))
 
     # WRITE
-    # Timestamps are left out, so the same input gives the same bytes.
+    # Boxes go in sorted order and timestamps are left out, so the same
+    # input gives the same bytes.
+    counts = {}
+    for name, layer, boxes, note in results:
+        shapes = top.shapes(layout.layer(layer, FILL_DATATYPE))
+        for bottom, left, upper, right in boxes:
+            shapes.insert(kdb.Box(left, bottom, right, upper))
+        counts[name] = len(boxes)
+        print(f"fill: {name} {len(boxes)} shapes, {note}")
     options = kdb.SaveLayoutOptions()
     options.format = "GDS2"
     options.gds2_write_timestamps = False
