@@ -42,13 +42,13 @@ def judge(variant, threads):
 # The fill is drawn on the final routing and timed by sign-off on a copy of
 # the database that holds it (flow/fill.mk, fill-timing).
 def judge_with_fill(variant, threads):
-    subprocess.run(["make", "fill"], check=True)
+    subprocess.run(["make", "fill", f"FILL_JOBS={min(threads, 4)}"], check=True)
     subprocess.run(["make", "fill-timing", f"FILL_TIMING_THREADS={threads}"], check=False)
     return read_judgement(f"{variant}+fill", FILL_TIMING_OUT)
 
 
-def eco_round(current, variant, parasitics):
-    subprocess.run(["make", "eco", f"ECO_FROM={current}", f"ECO_VARIANT={variant}",
+def eco_round(current, variant, parasitics, threads):
+    subprocess.run(["make", "eco", f"ECO_FROM={current}", f"ECO_VARIANT={variant}", f"ECO_THREADS={threads}",
                     f"ECO_SPEF_SLOW={parasitics}/slow_1p08V_125C.spef",
                     f"ECO_SPEF_FAST={parasitics}/fast_1p32V_m40C.spef"], check=True)
 
@@ -88,7 +88,8 @@ def main():
             print(f"rounds: {current['variant']} gained nothing over {history[-2]['variant']}", flush=True)
             break
         variant = f"eco_{round_number}"
-        eco_round(current["variant"], variant, os.path.abspath(os.path.join(current["out"], "parasitics")))
+        eco_round(current["variant"], variant, os.path.abspath(os.path.join(current["out"], "parasitics")),
+                  args.threads)
         history.append(judge(variant, args.threads))
 
     # a round that made things worse is dropped
@@ -123,7 +124,7 @@ def fill_rounds(args):
             break
         variant = f"eco_{next_number}"
         next_number += 1
-        eco_round(final, variant, os.path.abspath(os.path.join(FILL_TIMING_OUT, "parasitics")))
+        eco_round(final, variant, os.path.abspath(os.path.join(FILL_TIMING_OUT, "parasitics")), args.threads)
         final = variant
         link_final(final)
         history.append(judge_with_fill(final, args.threads))
