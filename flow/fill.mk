@@ -16,12 +16,39 @@ FILL_DRC_RULES = $(FILL_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json
 
 fill: $(FILL_DIR)/pn_tracker.gds
 
-$(FILL_DIR)/pn_tracker.gds: $(FILL_RESULTS)/6_final.gds flow/fill/fill.py
+$(FILL_DIR)/pn_tracker.gds: $(FILL_RESULTS)/6_final.gds $(FILL_DIR)/keepout_boxes.txt flow/fill/fill.py
 	mkdir -p $(FILL_DIR)
 	set -o pipefail; $(FILL_PYTHON) flow/fill/fill.py --gds $< --out $@.new --top pn_tracker \
-		--fill-rules $(FILL_RULES) --drc-rules $(FILL_DRC_RULES) --jobs $(FILL_JOBS) 2>&1 | tee $(FILL_DIR)/fill.log
+		--fill-rules $(FILL_RULES) --drc-rules $(FILL_DRC_RULES) --jobs $(FILL_JOBS) \
+		--keepout $(FILL_DIR)/keepout_boxes.txt --keepout-um $(FILL_KEEPOUT_UM) 2>&1 | tee $(FILL_DIR)/fill.log
 	mv $@.new $@
 	sha256sum $@ | tee -a $(FILL_DIR)/fill.log
+
+# KEEP-OUT
+# Fill keeps FILL_KEEPOUT_UM from the wires of every clock net and of every
+# net on a func setup path with less than FILL_SLACK_NS of slack on
+# sign-off's slow extraction of the variant without fill. Grounded fill at
+# the kit's 0.42 um from a wire took r12's worst setup path from +0.059 to
+# -0.303 ns and slowed clock edges past their limit in r13.
+FILL_KEEPOUT_UM = 2.0
+FILL_SLACK_NS = 0.5
+FILL_SOURCE = $(notdir $(realpath $(FILL_RESULTS)))
+FILL_SPEF ?= build/signoff/eco_judge_$(FILL_SOURCE)/parasitics/slow_1p08V_125C.spef
+FILL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+$(FILL_DIR)/keepout_nets.txt: $(FILL_RESULTS)/6_final.odb $(FILL_SPEF) flow/fill/keepout_nets.tcl
+	mkdir -p $(FILL_DIR)
+	set -o pipefail; FILL_ODB=$(FILL_RESULTS)/6_final.odb FILL_SPEF=$(FILL_SPEF) \
+		FILL_SDC=flow/constraints/pn_tracker_func.sdc FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_OUT=$@.new \
+		openroad -threads $(FILL_JOBS) -exit -no_splash -no_init flow/fill/keepout_nets.tcl 2>&1 \
+		| tee $(FILL_DIR)/keepout_nets.log
+	mv $@.new $@
+
+$(FILL_DIR)/keepout_boxes.txt: $(FILL_DIR)/keepout_nets.txt $(FILL_RESULTS)/6_final.odb flow/fill/keepout_boxes.py
+	set -o pipefail; $(FILL_PYTHON) flow/fill/keepout_boxes.py --def $(FILL_RESULTS)/6_final.def \
+		--lef $(FILL_LEFS) --nets $< --out $@ 2>&1 | grep -v "^Warning: No mapping" | tee $(FILL_DIR)/keepout_boxes.log
 
 # DENSITY
 # Our figures for the table in the integration notes, before and after fill,

@@ -127,6 +127,8 @@ def fill_rounds(args):
         eco_round(final, variant, os.path.abspath(os.path.join(FILL_TIMING_OUT, "parasitics")), args.threads)
         final = variant
         link_final(final)
+        # the fill's keep-out reads the new variant's own extraction without fill
+        judge(final, args.threads)
         history.append(judge_with_fill(final, args.threads))
     with open("build/signoff/fill_rounds.txt", "w") as out:
         for entry in history:

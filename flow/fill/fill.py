@@ -133,6 +133,15 @@ def fill_layer(job):
         keepouts = [(trans, units(settings["trans"]))]
         if name in MACRO_LAYERS:
             drawn += macros
+        # Wires of clock nets and of the nets of least slack keep a wider
+        # space to fill (keepout_nets.tcl), in both passes.
+        clear = kdb.Region()
+        scale = layout.dbu * 1000
+        for left, bottom, right, top_edge in settings.get("keepout", ()):
+            clear.insert(kdb.Box(round(left / scale), round(bottom / scale), round(right / scale),
+                                 round(top_edge / scale)))
+        if not clear.is_empty():
+            keepouts.append((clear.merged(), units(settings["keepout_space"])))
         if name == "TopMetal1":
             placed = cascade(frame, keepouts + [(drawn, units(settings["space_to_wire"]))], TOP_CASCADE,
                              settings["space"], units, name)
@@ -166,7 +175,22 @@ def main():
     parser.add_argument("--edge-um", type=float, default=1.0, help="fill-free strip inside the die edge")
     parser.add_argument("--jobs", type=int, default=1, help="layers filled at the same time")
     parser.add_argument("--second-to-wire-um", type=float, help="second pass space to other shapes, MFil.c if not given")
+    parser.add_argument("--keepout", help="wire boxes (layer and corners in database units) that fill keeps clear of")
+    parser.add_argument("--keepout-um", type=float, default=2.0, help="space from those wires to fill")
     args = parser.parse_args()
+
+    keepout = {}
+    if args.keepout:
+        with open(args.keepout) as text:
+            for line in text:
+                fields = line.split()
+                if len(fields) != 5:
+                    print(f"fill: unreadable keep-out line in {args.keepout}: {line.strip()}")
+                    return 1
+                keepout.setdefault(fields[0], []).append(tuple(int(value) for value in fields[1:]))
+        if not keepout:
+            print(f"fill: no keep-out wires in {args.keepout}")
+            return 1
 
     start = time.time()
     layout = kdb.Layout()
@@ -214,6 +238,8 @@ def main():
                             first_height=shape["height"][0], first_space=shape["space_to_fill"],
                             first_to_wire=shape["space_to_non_fill"], space=METAL_FILL_SPACE,
                             space_to_wire=args.second_to_wire_um or drc["MFil_c"], trans=drc["MFil_d"])
+        if name != "Activ":
+            settings.update(keepout=keepout.get(name, []), keepout_space=args.keepout_um)
         jobs.append((args.gds, args.top, name, settings))
 
     # FILL
