@@ -271,9 +271,15 @@ and shifts it between rounds until nothing more fits. A few points are not obvio
 - GatPoly gets no fill, because it meets its global minimum without any (21.9% against 15%).
 - No fill lies within 1.0 um of the die edge, so that a chip wire that meets a pin at the edge
   keeps its spacing to the block's fill.
+- Fill keeps 2.0 um from the wires of every clock net and of every net on a ``func`` setup path
+  with less than 0.5 ns of slack on sign-off's slow extraction of the layout without fill
+  (``keepout_nets.tcl`` picks the nets, ``keepout_boxes.py`` reads their wires from the DEF). On
+  r12's layout that is 2,875 clock nets and the nets of 248 paths, 4,277 nets in all. Without
+  the keep-out, grounded fill at 0.42 um took r12's worst setup path from +0.059 to -0.303 ns
+  (section Timing with the fill).
 - The fill shapes float. None is tied to a supply.
 
-On r12's layout the fill has these shapes:
+On r12's layout, before the keep-out was added, the fill has these shapes:
 
 .. list-table::
    :header-rows: 1
