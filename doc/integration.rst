@@ -271,12 +271,13 @@ and shifts it between rounds until nothing more fits. A few points are not obvio
 - GatPoly gets no fill, because it meets its global minimum without any (21.9% against 15%).
 - No fill lies within 1.0 um of the die edge, so that a chip wire that meets a pin at the edge
   keeps its spacing to the block's fill.
-- Fill keeps 2.0 um from the wires of every clock net and of every net on a ``func`` setup path
-  with less than 0.5 ns of slack on sign-off's slow extraction of the layout without fill
-  (``keepout_nets.tcl`` picks the nets, ``keepout_boxes.py`` reads their wires from the DEF). On
-  r12's layout that is 2,875 clock nets and the nets of 248 paths, 4,277 nets in all. Without
-  the keep-out, grounded fill at 0.42 um took r12's worst setup path from +0.059 to -0.303 ns
-  (section Timing with the fill).
+- Fill keeps 1.0 um, the first pass's own space, from the wires of every clock net and of every
+  net on a ``func`` setup path with less than 0.5 ns of slack on sign-off's slow extraction of
+  the layout without fill (``keepout_nets.tcl`` picks the nets, ``keepout_boxes.py`` reads their
+  wires from the DEF). On r12's layout that is 2,875 clock nets and the nets of 248 paths, 4,277
+  nets in all. Without the keep-out, grounded fill at 0.42 um took r12's worst setup path from
+  +0.059 to -0.303 ns, and in r13 it slowed four clock pins past 150 ps (section Timing with the
+  fill).
 - The fill shapes float. None is tied to a supply.
 
 On r12's layout, before the keep-out was added, the fill has these shapes:
@@ -508,6 +509,45 @@ GDS without fill and 314 s on the filled GDS, on one thread each, and its figure
 windows equal those of the window check below. Every rule of the kit on Activ, GatPoly, Metal1 to
 Metal5 and TopMetal1 is met with a margin of at least 0.96 points (AFil.g, 35.96% against 35%), so
 no rule had to be listed as a limit.
+
+The keep-out along the clock nets and the nets of least slack costs Metal2 and Metal3 density
+where those nets are dense. We built the second design on r12's layout with three keep-outs and
+took the 1.0 um one (``build/fill/trial_k1``, ``make fill-density`` and ``make fill-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - Metal2 global (%)
+     - Metal2 least window, any offset (%)
+     - Metal3 global (%)
+     - kit's deck flags
+     - ``func`` slow setup with fill (ns)
+   * - none (0.42 um to every wire)
+     - 37.61
+     - 31.21
+     - 39.47
+     - TM2.c
+     - -0.303
+   * - 1.0 um
+     - 36.46
+     - 29.28
+     - 38.15
+     - TM2.c
+     - -0.132
+   * - 2.0 um
+     - 34.32
+     - 25.66
+     - 36.72
+     - TM2.c, M2.j
+     - -0.081
+
+With the 1.0 um keep-out every other figure of the table above changes by less than 1.5 points
+and every rule but TopMetal2's is still met (Activ 35.96%, Metal1 47.31%, Metal4 49.74%, Metal5
+52.26%, TopMetal1 42.16% global). The timing left after the keep-out lies on paths of weak
+buffers driving long wires (``u_loop_engine.gain_tone[3]`` to
+``u_gain_table.group_word[244]``: +0.094 ns without fill, its wire capacitance 5% higher with
+it), which the fill rounds repair by sizing.
 
 Because fill close to wires adds the most coupling, we also tried the second pass at the first
 pass's 1.0 um from other shapes (``fill.py --second-to-wire-um 1.0``). On r12's layout Metal1,

@@ -29,8 +29,11 @@ $(FILL_DIR)/pn_tracker.gds: $(FILL_RESULTS)/6_final.gds $(FILL_DIR)/keepout_boxe
 # net on a func setup path with less than FILL_SLACK_NS of slack on
 # sign-off's slow extraction of the variant without fill. Grounded fill at
 # the kit's 0.42 um from a wire took r12's worst setup path from +0.059 to
-# -0.303 ns and slowed clock edges past their limit in r13.
-FILL_KEEPOUT_UM = 2.0
+# -0.303 ns and slowed clock edges past their limit in r13. 1.0 um is the
+# first pass's own space to wires; 2.0 um left Metal2 under its global
+# minimum on r12, and what the keep-out leaves is repaired by the fill
+# rounds.
+FILL_KEEPOUT_UM = 1.0
 FILL_SLACK_NS = 0.5
 FILL_SOURCE = $(notdir $(realpath $(FILL_RESULTS)))
 FILL_SPEF ?= build/signoff/eco_judge_$(FILL_SOURCE)/parasitics/slow_1p08V_125C.spef

@@ -176,7 +176,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="layers filled at the same time")
     parser.add_argument("--second-to-wire-um", type=float, help="second pass space to other shapes, MFil.c if not given")
     parser.add_argument("--keepout", help="wire boxes (layer and corners in database units) that fill keeps clear of")
-    parser.add_argument("--keepout-um", type=float, default=2.0, help="space from those wires to fill")
+    parser.add_argument("--keepout-um", type=float, default=1.0, help="space from those wires to fill")
     args = parser.parse_args()
 
     keepout = {}
