@@ -8,14 +8,17 @@ tones. The phase error is decimated per tone, and each decimated A/B pair is cro
 over 16 lags for the host's cross-spectra. The block is one flat level with ten SRAM macros. A
 sky130hd reference is synthesized from the same RTL with its own wrappers and is never placed.
 
-![routed layout](runs/layout_final.png)
+![routed layout](runs/layout_r14.png)
 
-The picture is the routed design of run r11 after its ECO rounds (commit e8accd9), without the
-fill. Run r12 (release 1.0.1) laid out the same databases byte for byte.
+The picture is the routed base layout of run r14 (commit 89db5a6), the first one with the spare
+cells of release 1.1 (red, one box for each of the 59 clusters), before its ECO rounds and
+without the fill. Release 1.0.1's layout is `runs/layout_final.png` (run r11, which run r12
+repeated byte for byte).
 
 ## Targets and results
 
-Figures come from run r12, `make signoff` from a clean checkout (frozen RTL of commit a36561c,
+The design is signed off at release 1.0.1. Release 1.1 is in preparation (section Release 1.1
+below) and is not signed off yet. Figures in this table come from run r12, `make signoff` from a clean checkout (frozen RTL of commit a36561c,
 flow, ECO rounds and views of commit a7405e7): the flow to GDS, ECO rounds judged on sign-off's
 extraction, the fill, the hand-off views, every group of the `signoff` command with `--record`,
 and the own checks. r12 repeated r11 (release 1.0): its base and ECO databases are r11's byte for
@@ -39,11 +42,35 @@ byte, and so are its figures. Records are in `runs/`.
 | DC current density | technology LEF | worst element at 20% | r12 own check |
 | LVS | clean, no waiver | clean | r12 sign-off |
 | DRC | clean, no waiver | clean on the filled GDS (sign-off deck, 2,702 s) | r12 sign-off |
-| metal density (kit rules) | 35% global on Metal1 to Metal5, windows 25% | not met: 12 rules, Metal1 to Metal5 at 23.0 to 32.3% global after fill (integration notes, Fill and density) | r12 `make fill-density` |
-| fill coupling (bound, grounded fill) | slack at least 0 | setup +0.030 ns (func slow), hold +0.015 ns (fast) | r12 `make fill-bound` |
+| metal density (kit rules) | 35% global on Metal1 to Metal5, windows 25% | not met with release 1.0.1's fill: 12 rules, Metal1 to Metal5 at 23.0 to 32.3% global (met by release 1.1's fill on the same layout, below) | r12 `make fill-density` |
+| fill coupling (bound, grounded fill) | slack at least 0 | setup +0.030 ns (func slow), hold +0.015 ns (fast) with release 1.0.1's fill | r12, the coupling bound that `make fill-timing` has replaced |
 | equivalence, final netlist to synthesis and RTL | proved | proved (10,489 registers, 2,804 macro inputs) | r12 sign-off |
 | antennas | none | 0 | r12 sign-off |
 | cells | about 31,000 (62,000 ceiling) | 48,545 without buffers and ties (100,172 synthesized) | r12 synthesis |
+
+## Release 1.1
+
+Release 1.1 is a new base layout of the frozen RTL with the same outline, pins and floorplan,
+with spare cells for metal-only changes, fill that meets the kit's density, and timing that
+holds with the fill. Its flow, checks and documents have landed; its release run (`make signoff`
+from a clean checkout of the release commit, then `--release`) has not been made. Figures come
+from development runs, named in each row.
+
+| item | figure | run |
+|---|---|---|
+| spare clusters | 59 (51 on a centred 400 um lattice, 8 gap clusters), 5 with a `clk_reg` pair; 900 cells, 17,758 um2 | r14 placement |
+| spare share of the standard-cell area | 1.58% at placement, 1.39% of the routed base | r14 |
+| farthest standard cell from a cluster | 232 um (rule: 250 um) | r14 routed base |
+| placed utilization with spares | 55.2% (start 53%; 54.6% without spares at global placement, r12) | r14 placement |
+| spare clock gates hung on the tree | 64, median 63 um and at most 341 um from their driver | r14 clock tree |
+| density after fill, kit's deck | every rule met but TopMetal2's (the chip's); Metal2 36.46% global, the least margin | r12's layout, second fill design with its keep-out |
+| density, every 800 um window inside the die at 20 um steps | met on every layer; least Metal2 29.28% (limit 25%) | r12's layout, the same fill |
+| sign-off drc and lvs on the denser fill | clean; drc 2,081 s | r12's layout, second design without keep-out |
+| setup with fill, `func` slow (sign-off on the filled copy) | -0.132 ns before any fill round (+0.059 without fill) | r12's layout, `make fill-timing` |
+| base layout on sign-off's extraction | setup -0.640 ns, hold -0.218 ns (r12: -0.462, +0.016) | r14 |
+| after the first ECO round | setup -0.171 ns, hold -0.041 ns | r14 `eco_1` |
+
+The run records are `runs/r13_spares_first_layout.rst` and `runs/r14_spares_layout.rst`.
 
 ## Status
 
@@ -66,9 +93,21 @@ Closed:
 - the flow's wire estimate calibrated on sign-off's extraction (`runs/r10_correlation.rst`);
 - post-route ECO rounds on sign-off's own extraction, repeated until clean, stalled or three
   rounds (`make eco-rounds`, `flow/eco/rounds.py`);
-- metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill outside the cells, in the GDS
-  that sign-off reads (`make fill`), with drc and lvs clean on it and a bound on its coupling
-  (`make fill-bound`);
+- spare cells (`flow/spares.tcl`): clusters inserted after global placement and held to their
+  mix, ties, places, 250 um reach and area share by the floorplan check at placement and on the
+  final database; the spare clock gates hung on the tree after it is built; the spare table
+  (`views/pn_tracker_spares.csv`, written by `make views`) and `scripts/find_spares.py`, whose
+  test runs in CI; scan and power checks that count the spares apart;
+- the second fill design (`make fill`): metal in two passes down to 1 x 1 um at the kit's
+  0.42 um, Metal1 over filler cells, Activ squares, TopMetal1 3.0 um from the straps, and a
+  1.0 um keep-out along clock nets and nets of least slack; the density check of every window
+  inside the die (`make fill-density`);
+- timing with the fill by sign-off's own timing groups on a copy of the database that holds
+  the fill (`make fill-timing`), and fill rounds that repair on the filled extraction and draw
+  the fill again (`make fill-rounds`);
+- hand-off SPEF with and without fill at each corner, and timing models that take the bounding
+  figure of the two, checked against both (`make check-liberty`, with a fault that builds the
+  early model from the fill extraction alone);
 - hand-off views (`make views`, `views/`): early and late Liberty models with the block's 5%
   derates, setup and hold tables over slew and clock-to-output tables over load, checked
   against a separate derated timing session (`make check-liberty`); one plain SDC for each mode
@@ -88,13 +127,17 @@ Open:
   requirements' "about 31,000", because the combinational logic is about twice the estimate
   (specification, Size); it lies within the locked ceiling of 62,000 planned cells, and no logic
   was added or removed to move it;
-- density: after fill, Activ and Metal1 to TopMetal1 still miss the kit's global minimum and
-  Metal2 to Metal5 its window minimum (12 rules; Metal1 to Metal4 cannot be filled over the
-  memories, and gaps under 4 um between wires take no fill), so sign-off's density check stays
-  off; TopMetal2 is the chip's (integration notes, Fill and density);
-- the fill's coupling is outside sign-off's extraction, which reads the database; its bound
-  takes half the setup margin (+0.059 to +0.030 ns, `func` slow), and the hand-off SPEF and
-  models carry no fill;
+- release 1.1 itself: its release run from a clean checkout has not been made, so the new base
+  layout is not signed off, its ECO and fill rounds have not been seen to close on it, the views
+  in `views/` are release 1.0.1's (the new spare table and the models from both extractions are
+  not committed yet, so sign-off's `rebuilt` check fails until `make views-commit` on the release
+  layout), and the density and drc figures of the second fill design come from r12's layout;
+- sign-off's density check stays off, because TopMetal2, which is the chip's, fails TM2.c on
+  the block alone; every other rule of the kit is met (r12's layout);
+- sign-off's extraction ignores fill held as `dbFill`, and fill held as a grounded net must be
+  drawn as wiring in the GDS and trips its placement check on two memories, so the database
+  that sign-off's layout and deck groups read holds no fill, and the fill's timing is judged on a
+  copy (integration notes, Timing with the fill);
 - the flow's global-route estimate still reads some register read paths as met that sign-off
   puts at -0.46 ns (r12's base, `u_register_bridge.access_address` to
   `u_control_registers.access_rdata`), whose drivers the flow's repair leaves at about 1.0 ns
@@ -108,8 +151,10 @@ Open:
   the reset arcs are not compared by `make check-liberty`, and its clock-to-output reference
   shares its tool with the model writer at every load but 20 fF (`doc/integration.rst`).
 
-The design is signed off: runs r11 and r12 gave SIGNOFF PASS at its only level, and the own
-checks passed. The figures in this README come from commit f0cd667 and run r12.
+The design is signed off at release 1.0.1: runs r11 and r12 gave SIGNOFF PASS at its only
+level, and the own checks passed. The target table comes from commit f0cd667 and run r12, the
+release 1.1 table from runs r12 (fill on its layout), r13 and r14 at the commits named in their
+records.
 
 ## Release
 
