@@ -238,8 +238,10 @@ repair_design -verbose
 # Buffering is left out of the setup repair. New buffers are timed at the spot
 # where they were inserted, before legalization, so repair strung 50 of them
 # on one correlator path that read +0.159 ns and was -1.803 ns on sign-off's
-# extraction (r10, round 1).
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
+# extraction (r10, round 1). Buffer removal is left out as well, since its
+# slew estimate crashed the tool in r14's second round (signal 11 in
+# Resizer::stitchTrees).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
 # scan_en is left free for the hold repair, so that the shift paths from Q to
 # the next SCD are repaired too (r09 signed off one at -0.005 ns in shift).
 unset_case_analysis [get_ports scan_en]
