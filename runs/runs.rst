@@ -139,6 +139,27 @@ not produce the figure.
      - 0 (router and sign-off deck, filled GDS); LVS clean
      - 1.26
      - ``r12_release_1_0_1.rst``
+   * - r13
+     - 0dde6ed, b886b8b
+     - GDS with spare cells and one ECO round; stopped once in the clock tree step and on the
+       floorplan check of the routed database
+     - -0.562 (sign-off, base), -0.644 after round 1
+     - -7.405 (base)
+     - -0.005 fast (base)
+     - 0
+     - 0 (router)
+     - 1.28 (base)
+     - ``r13_spares_first_layout.rst``
+   * - r14
+     - 89db5a6, 7fe5f18
+     - GDS with spare cells hung after the tree, ECO rounds, fill rounds
+     - -0.640 (sign-off, base), R14_FINAL
+     - -2.807 (base)
+     - -0.218 slow, SRAM input (base)
+     - 0
+     - 0 (router)
+     - 1.28 (base)
+     - ``r14_spares_layout.rst``
 
 Repeat of r11 by r12
 --------------------

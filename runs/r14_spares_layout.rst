@@ -1,0 +1,122 @@
+r14: base layout with spare cells, ECO and fill rounds
+=====================================================
+
+``make gds`` in a clone at commit 89db5a6, with the spare clock gates left off the tree and hung
+after it (r13's finding), then ``make eco-rounds`` with the Makefile's thread counts (8). The
+second ECO round crashed, was fixed (commit 7fe5f18) and run again by hand from the first round's
+database. The fill rounds ran at commit ECO_COMMIT. This is a development run: it is not the
+release run of release 1.1, which starts from a clean checkout of the release commit.
+
+Placement and clock tree
+------------------------
+
+The insertion gave the same 59 clusters as r13 and the trial on r12's placement. The spare
+clock gates hung on the tree (``4_spare_clocks.rpt``) at a median of 63 um and at most 341 um
+from their driver, and no clock buffer was added under them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12 (no spares)
+     - r13
+     - r14
+   * - mean arrival at the registers after the tree (ns, estimate)
+     - 2.052
+     - 2.268
+     - 2.057
+   * - latest arrival (ns, estimate)
+     - 2.211
+     - 2.460
+     - 2.269
+   * - clock buffers on the spare flops' nets
+     - -
+     - 192
+     - 0
+
+The floorplan check passed on the placed and the routed database (4,528 items on
+``6_final.odb``): every spare cell where the insertion put it, every standard cell within 232 um
+of a cluster, the spares 1.39% of the routed base's standard-cell area. Detailed routing ended
+with no violation.
+
+Sign-off's logic groups and the scan check
+------------------------------------------
+
+With nothing added to the configuration for the spares, sign-off's ``size``, ``structure``,
+``equiv`` and ``crossings`` groups passed on the routed base (``build/signoff/r14_logic``, run
+with ``results`` and ``base`` set to r14's base), and the scan shift check passed:
+
+::
+
+   scan-sim: PASS 8 chains, 10479 flops, every chain shifts through in exactly its length, every flop on a chain but 128 spares and 8 synchronizer stages
+
+Power
+-----
+
+The power own check on the routed base, with the flow's nominal extraction (sign-off's typical
+extraction comes with the release run):
+
+::
+
+   power-ratio: spares with their pin load and buffers idle 0.054 mW (0.89%), workload 0.111 mW (0.25%)
+   power-ratio: PASS idle 5.986 mW over workload 43.860 mW is 13.6%, limit 15%, spares included
+
+Timing on sign-off's extraction
+-------------------------------
+
+::
+
+   rounds: base setup -0.640 hold -0.218 ns, 7 failing items
+   fail setup/func/slow_1p08V_125C: -0.64007 ns (at least 0), u_register_bridge.access_address[6]$_DFFE_PN0P_/Q to u_control_registers.access_rdata[14]$_DFFE_PN0P_/D; 16 of 21859 endpoints miss, by 2.807 ns in all
+   fail hold/func/slow_1p08V_125C: -0.21837 ns (at least 0), u_correlator.hist_write_data[102]$_DFFE_PN0P_/Q to u_correlator.hist_1.sram/A_DIN[38]; 3 of 21808 endpoints miss, by 0.5623 ns in all
+
+The setup miss is the register read path class of r12 and r13 (-0.462 and -0.562 ns): the
+address decode for the register map lies partly in slice 0's channel, 200 to 400 um from the
+bridge and the read registers, and its drivers see routed loads of 120 to 220 fF that the global
+route's estimate put lower. The hold miss is new: ``hist_1``'s clock buffer hangs directly on
+the correlator branch's first net and reaches the memory at 1.785 ns, while the write data
+launched at 1.950 ns arrives after 0.56 ns, against the memory's 1.02 ns of hold time at the
+slow corner. The first ECO round repairs both classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - setup, hold (ns)
+     - failing items
+     - r12
+   * - base
+     - -0.640, -0.218
+     - 7
+     - -0.462, +0.016
+   * - eco_1
+     - -0.171, -0.041
+     - 7
+     - -0.072, -0.002
+   * - eco_2
+     - ECO2_FIGURES
+     - ECO2_FAILING
+     - +0.059, +0.016
+
+The second round's setup repair stopped the tool:
+
+::
+
+   Signal 11 received
+    3# rsz::Resizer::stitchTrees(...)
+    4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+    6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+Its buffer removal is now skipped (``-skip_buffer_removal``), and the round ran again with it.
+
+Fill rounds
+-----------
+
+FILL_ROUNDS_TEXT
+
+Not run
+-------
+
+The views, the sign-off command on every group (``gatesim``, ``lvs`` and ``drc`` among them),
+the own checks other than the power ratio and the scan shift, and ``--release`` were not run on
+r14.
