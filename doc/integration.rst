@@ -322,8 +322,53 @@ a 400 um step, with one more row and column flush with the top and right edges (
 this die). ``make fill-density`` measures each layer as the kit's deck counts it (drawn and fill
 shapes, less slits) with ``flow/fill/density.py``, before and after fill, runs the kit's density
 deck (``run_drc.py --density_only``) on the filled GDS, and runs the window check described below
-on the filled GDS. All figures in this section come from r12's layout. The release layout of r13
-will be measured with the same commands.
+on the filled GDS. The design work below was done on r12's layout. The same commands on run
+r14's layout with spares (``eco_2``, the fill with its keep-out, 743,355 shapes in 306 s with four
+jobs) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global (%)
+     - least window at any offset (%)
+     - kit's limits (%)
+   * - Activ
+     - 36.07
+     - 34.45
+     - 35 global, 25 windows
+   * - GatPoly
+     - 21.78
+     - 18.23 (deck's windows)
+     - 15 global
+   * - Metal1
+     - 47.19
+     - 43.54
+     - 35 global, 25 windows
+   * - Metal2
+     - 36.21
+     - 29.03
+     - 35 global, 25 windows
+   * - Metal3
+     - 37.92
+     - 30.60
+     - 35 global, 25 windows
+   * - Metal4
+     - 49.56
+     - 46.68
+     - 35 global, 25 windows
+   * - Metal5
+     - 52.18
+     - 46.91
+     - 35 global, 25 windows
+   * - TopMetal1
+     - 43.10
+     - 37.46 (deck's windows)
+     - 25 global
+
+The kit's deck flags TM2.c alone, the chip's layer, and the window check passes on every layer
+(12,284 windows each). The least margin is Metal2's, 1.21 points globally. Sign-off's drc and
+lvs were not run on r14's filled GDS; on r12's layout with the second design they passed.
 
 The first fill design (the platform's shapes alone, on one grid over the die, with Activ and
 GatPoly rows taking turns) missed twelve rules on r12's layout. The least window of each layer lay

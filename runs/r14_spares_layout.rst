@@ -4,7 +4,7 @@ r14: base layout with spare cells, ECO and fill rounds
 ``make gds`` in a clone at commit 89db5a6, with the spare clock gates left off the tree and hung
 after it (r13's finding), then ``make eco-rounds`` with the Makefile's thread counts (8). The
 second ECO round crashed, was fixed (commit 7fe5f18) and run again by hand from the first round's
-database. The fill rounds ran at commit ECO_COMMIT. This is a development run: it is not the
+database. The fill rounds ran at that commit, with the fill keep-out of commit fd7dfd7. This is a development run: it is not the
 release run of release 1.1, which starts from a clean checkout of the release commit.
 
 Placement and clock tree
@@ -94,8 +94,8 @@ slow corner. The first ECO round repairs both classes:
      - 7
      - -0.072, -0.002
    * - eco_2
-     - ECO2_FIGURES
-     - ECO2_FAILING
+     - +0.008, +0.048
+     - 0
      - +0.059, +0.016
 
 The second round's setup repair stopped the tool:
@@ -107,7 +107,10 @@ The second round's setup repair stopped the tool:
     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
 
-Its buffer removal is now skipped (``-skip_buffer_removal``), and the round ran again with it.
+Its buffer removal is now skipped (``-skip_buffer_removal``), and the round ran again with it
+from ``eco_1`` (``make eco`` and sign-off's judgement by hand, since the rounds' script had
+stopped): slack and electrical passed on sign-off's extraction, setup +0.008 ns and hold
++0.048 ns, so ``eco`` links ``eco_2``. A release run repeats both rounds with the fix.
 
 Fill rounds
 -----------
