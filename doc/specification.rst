@@ -636,14 +636,17 @@ spends another 4.2 fJ on the pin's 2.94 fF, so 3.0 uW at 120 MHz. The 128 spare 
 free-running branch would then take about 0.39 mW before the tree's added buffers, over half of
 the margin. Behind the closed gates only the clock pins of the 64 gates switch.
 
-The spares' share of the idle and full-load power comes from the own power check on the
-release layout (section Power of the verification plan prints it).
+The spares' share of the idle and full-load power comes from the own power check. On run r14's
+routed base (the flow's nominal extraction) the spares with the load of their clock pins took
+0.054 mW idle and 0.111 mW at the workload, 0.89% and 0.25% of the standard-cell power, and the
+ratio was 13.6% (5.986 over 43.860 mW).
 
 The figures below come from ``scripts/check_floorplan.py``, first on a trial insertion on run
 r12's global placement (``flow/spares.tcl`` on ``3_3_place_gp.odb``), then on run r13's
-detailed placement (``3_place.odb``), the first layout built with the spares. The utilization is
-that of the placed cells in the fixed core, which starts at 53%. Without the spares, r12's global
-placement gives 54.6%.
+detailed placement (``3_place.odb``), the first layout built with the spares. Run r14 gave the
+same figures at placement, and on its routed base the spares are 1.39% of the standard-cell area
+with the farthest cell 232 um from a cluster. The utilization is that of the placed cells in the
+fixed core, which starts at 53%. Without the spares, r12's global placement gives 54.6%.
 
 .. list-table::
    :header-rows: 1
