@@ -815,6 +815,38 @@ The hand-off views carry both extractions. A flat chip analysis reads the fill S
 and times hold with both SPEFs, and the top's timing models bound both checks (section
 Parasitics under Hand-off views).
 
+The second fill design lies closer to the wires and adds far more. On r14's layout, with the
+keep-out, ``make fill-rounds`` gave (``runs/r14_spares_layout.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - without fill: setup, hold (ns)
+     - with fill: setup, hold (ns)
+     - clock pins over 150 ps with fill (typical)
+   * - ``eco_2`` (last round without fill)
+     - +0.008, +0.048
+     - -0.258, +0.044
+     - 1
+   * - ``eco_3`` (first fill round)
+     - +0.061, +0.046
+     - -0.058, +0.048
+     - 1
+   * - ``eco_4`` (second fill round)
+     - +0.093, +0.007
+     - -0.066, +0.047
+     - 1
+
+Timing with the fill does not close on r14: one endpoint (``u_correlator.previous[33]`` to
+``u_correlator.acc_write_data[89]``, -0.066 ns) and one clock pin stay over their limits after
+two fill rounds. The nets of that path are in the keep-out, so the fill that still loads them
+lies on the layers above and below, where the keep-out does not reach.
+
+The clock pin over its limit is ``u_control_registers.tone_enable_shadow[28]/CLK`` (162.9 ps at
+the typical corner, where the limit is 150 ps). The fill rounds repair data paths and leave the
+tree alone, and the keep-out holds fill off clock wires on their own layer only.
+
 Repeatable GDS
 ~~~~~~~~~~~~~~
 

@@ -41,7 +41,7 @@ $(VIEWS_DIR) $(VIEWS_MODEL) $(VIEWS_LOGS):
 
 # LAYOUT AND NETLISTS
 # The GDS is the filled one of make fill (flow/fill.mk) on the same variant,
-# which adds metal, Activ and GatPoly fill to the flow's 6_final.gds.
+# which adds metal and Activ fill to the flow's 6_final.gds.
 # gds_fill.py counts the filler cells and the fill shapes into the manifest
 # and needs a Python with the klayout module (PYTHON_EXE).
 $(VIEWS_DIR)/pn_tracker.gds: $(VIEWS_RESULTS)/6_final.gds flow/fill/fill.py | $(VIEWS_LOGS)

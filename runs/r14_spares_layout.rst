@@ -115,7 +115,65 @@ stopped): slack and electrical passed on sign-off's extraction, setup +0.008 ns 
 Fill rounds
 -----------
 
-FILL_ROUNDS_TEXT
+``make fill-rounds`` drew the fill on ``eco_2`` with its keep-out (2,962 clock nets and the
+nets of 240 setup paths under 0.5 ns, 4,314 nets) and timed the filled copy with sign-off's
+timing groups:
+
+::
+
+   rounds: eco_2+fill setup -0.258 hold 0.044 ns, 1 failing items
+   fail setup/func/slow_1p08V_125C: -0.25799 ns (at least 0), u_loop_engine.channel_path[0].error[6]$_DFF_PN0_/Q to u_loop_engine.channel_path[0].partial_count_channel[6]$_DFF_PN0_/D; 18 of 21859 endpoints miss
+   fail slew/func/typ_1p20V_25C: 162.93 ps (at most 150), u_control_registers.tone_enable_shadow[28]$_DFFE_PN0P_/CLK; 1 of 10487 pins over
+
+The density of that fill is in the integration notes (Fill and density): the kit's deck flags
+only TM2.c, and every window inside the die passes. The first fill round repaired ``eco_2``
+with the filled extraction into ``eco_3``, which sign-off passed without fill (setup +0.061 ns,
+hold +0.046 ns), and drew the fill again:
+
+::
+
+   rounds: eco_3+fill setup -0.058 hold 0.048 ns, 1 failing items
+   fail setup/func/slow_1p08V_125C: -0.057955 ns (at least 0), u_correlator.previous[33]$_DFF_PN0_/Q to u_correlator.acc_write_data[86]$_DFFE_PN0P_/D; 4 of 21859 endpoints miss, by 0.1451 ns in all
+   fail slew/func/typ_1p20V_25C: 162.91 ps (at most 150), u_control_registers.tone_enable_shadow[28]$_DFFE_PN0P_/CLK; 1 of 10487 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - without fill: setup, hold (ns)
+     - with fill: setup, hold (ns)
+     - with fill: clock pins over 150 ps (typical)
+   * - eco_2
+     - +0.008, +0.048
+     - -0.258, +0.044
+     - 1
+   * - eco_3
+     - +0.061, +0.046
+     - -0.058, +0.048
+     - 1
+   * - eco_4
+     - +0.093, +0.007
+     - -0.066, +0.047
+     - 1
+
+The second fill round gained nothing: its repair read +0.040 ns with the old filled extraction
+and estimated wires, and the fill drawn on ``eco_4``'s routing left one endpoint at -0.066 ns
+on the correlator's accumulate path, r12's worst path without fill:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.065748 ns (at least 0), u_correlator.previous[33]$_DFF_PN0_/Q to u_correlator.acc_write_data[89]$_DFFE_PN0P_/D; 1 of 21859 endpoints miss, by 0.06575 ns in all
+   rounds: with fill, eco_4+fill setup -0.066 hold 0.047 ns, 1 failing items
+
+The rounds' record (``build/signoff/fill_rounds.txt``) ends on ``eco_4``. The nets of that path
+are in the keep-out, so the fill that still loads them lies on the layers above and below, which
+the keep-out does not cover.
+
+The clock pin over its slew limit with fill is one leaf of the register side's tree, the same pin
+that r13 had at 192.76 ps without the keep-out. The fill rounds repair data paths only, and the
+keep-out holds fill 1.0 um off the clock wires on their own layer but not on the layers above and
+below. A keep-out of clock wires on the adjacent layers, or a rebuffer rule for clock nets whose
+slew the filled extraction puts over the limit, was not tried.
 
 Not run
 -------

@@ -153,7 +153,8 @@ not produce the figure.
    * - r14
      - 89db5a6, 7fe5f18
      - GDS with spare cells hung after the tree, ECO rounds, fill rounds
-     - -0.640 (sign-off, base), R14_FINAL
+     - -0.640 (sign-off, base), +0.093 after four rounds (two on the filled extraction); -0.066
+       with fill
      - -2.807 (base)
      - -0.218 slow, SRAM input (base)
      - 0

@@ -62,13 +62,16 @@ from development runs, named in each row.
 | spare share of the standard-cell area | 1.58% at placement, 1.39% of the routed base | r14 |
 | farthest standard cell from a cluster | 232 um (rule: 250 um) | r14 routed base |
 | placed utilization with spares | 55.2% (start 53%; 54.6% without spares at global placement, r12) | r14 placement |
-| spare clock gates hung on the tree | 64, median 63 um and at most 341 um from their driver | r14 clock tree |
-| density after fill, kit's deck | every rule met but TopMetal2's (the chip's); Metal2 36.46% global, the least margin | r12's layout, second fill design with its keep-out |
-| density, every 800 um window inside the die at 20 um steps | met on every layer; least Metal2 29.28% (limit 25%) | r12's layout, the same fill |
-| sign-off drc and lvs on the denser fill | clean; drc 2,081 s | r12's layout, second design without keep-out |
-| setup with fill, `func` slow (sign-off on the filled copy) | -0.132 ns before any fill round (+0.059 without fill) | r12's layout, `make fill-timing` |
+| spare clock gates hung on the tree | 64, median 63 um and at most 341 um from their driver; no buffer under them | r14 clock tree |
+| spares' share of the power | 0.054 mW idle (0.89%), 0.111 mW at the workload (0.25%); ratio 13.6% with them | r14 routed base, own power check (flow's extraction) |
+| sign-off's size, structure, equiv, crossings with the spares | pass, no entry added | r14 routed base |
+| scan shift | 8 chains, 10,479 flip-flops; the 128 spare flops counted apart | r14 routed base |
 | base layout on sign-off's extraction | setup -0.640 ns, hold -0.218 ns (r12: -0.462, +0.016) | r14 |
-| after the first ECO round | setup -0.171 ns, hold -0.041 ns | r14 `eco_1` |
+| ECO rounds, judged without fill | `eco_1` -0.171 / -0.041 ns, `eco_2` +0.008 / +0.048 ns; after the fill rounds `eco_3` +0.061 / +0.046 ns, `eco_4` +0.093 / +0.007 ns: slack and electrical pass | r14 |
+| density after fill, kit's deck | every rule met but TopMetal2's (the chip's); Metal2 36.21% global, the least margin | r14 `eco_2`, second fill design with its keep-out |
+| density, every 800 um window inside the die at 20 um steps | met on every layer; least Metal2 29.03% (limit 25%) | r14 `eco_2` |
+| sign-off drc and lvs on the denser fill | clean; drc 2,081 s | r12's layout, second design without keep-out |
+| timing with fill, sign-off on the filled copy | not met: `eco_2` -0.258 ns, after two fill rounds `eco_4` -0.066 ns setup (one endpoint), hold +0.047 ns; one clock pin at 162.9 ps typical against 150 ps; without fill `eco_4` passes (+0.093, +0.007 ns) | r14 `make fill-rounds` |
 
 The run records are `runs/r13_spares_first_layout.rst` and `runs/r14_spares_layout.rst`.
 
@@ -131,7 +134,13 @@ Open:
   layout is not signed off, its ECO and fill rounds have not been seen to close on it, the views
   in `views/` are release 1.0.1's (the new spare table and the models from both extractions are
   not committed yet, so sign-off's `rebuilt` check fails until `make views-commit` on the release
-  layout), and the density and drc figures of the second fill design come from r12's layout;
+  layout), and sign-off's drc and lvs have not read the second fill design on r14's layout
+  (they passed on r12's);
+- timing with the second fill does not close on r14: after two fill rounds one setup endpoint
+  is at -0.066 ns and one clock pin at 162.9 ps (typical, limit 150 ps) on the filled copy, with
+  the grounded fill that bounds its effect; the keep-out covers the wires' own layer only, and a
+  keep-out on the layers above and below, or a rebuffer rule for clock nets in the fill rounds,
+  was not tried;
 - sign-off's density check stays off, because TopMetal2, which is the chip's, fails TM2.c on
   the block alone; every other rule of the kit is met (r12's layout);
 - sign-off's extraction ignores fill held as `dbFill`, and fill held as a grounded net must be
