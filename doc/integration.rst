@@ -153,9 +153,10 @@ The table shows the spares as built. A change should start from the database, wh
 ``scripts/find_spares.py`` lists the free spares of one kind nearest to a point or to the
 driver of a net, with their Manhattan distance in um between cell centres. A kind is a cluster
 member (``nand2_1``, ``core_flop``, ``reg_gate``, ``tie_low``) or a cell name. A spare counts
-as free while every input other than ``CLK`` is on its cluster's tie nets and its outputs are
-open. A spare clock gate counts as free only while both its enables are on the tie-low, and its
-output may reach only cells of its own cluster.
+as free while each input other than ``CLK`` is on the tie net that insertion gave it
+(``RESET_B`` on the tie-high, every other input on the tie-low) and its outputs are open. A spare
+with an input moved to the other tie net counts as used. A spare clock gate's output may reach
+only cells of its own cluster.
 
 .. code-block:: console
 
@@ -279,6 +280,16 @@ and shifts it between rounds until nothing more fits. A few points are not obvio
   +0.059 to -0.303 ns, and in r13 it slowed four clock pins past 150 ps (section Timing with the
   fill).
 - The fill shapes float. None is tied to a supply.
+
+The kit's LEF of both memories (``RM_IHPSG13_1P_64x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist``) obstructs Metal1 and Metal3 over the whole outline and Metal2
+over 99.7% and 99.9% of it. On Metal4 the obstruction and the supply pins (``VDD!``, ``VSS!``,
+``VDDARRAY!``) together cover 91% of the outline. Metal5, TopMetal1 and TopMetal2 do not appear in
+the LEF, so they are free over the memories. The kit's datasheets of the two memories state only
+"Metal usage is up to M4." (section Physical Layout) and are silent on routing, fill or a keep-out
+over the macro, as are the memories' Liberty, Verilog and CDL files. The memories' GDS carries
+no-fill markers on Metal1 to Metal3 only. So nothing in the kit covers the memories' timing with
+Metal5 and TopMetal1 fill over them.
 
 On r12's layout, before the keep-out was added, the fill has these shapes:
 

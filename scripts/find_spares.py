@@ -13,6 +13,7 @@ except ImportError:
 
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 CLOCK_PINS = {"CLK"}
+HIGH_PINS = {"RESET_B"}                # on the tie-high at insertion, other inputs on the tie-low
 REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 
 
@@ -56,26 +57,25 @@ def output_net(inst):
 
 
 def tie_nets(cells):
-    """The cluster's tie nets, and its tie-low net alone."""
-    nets, low = set(), None
+    """The cluster's tie-low and tie-high nets."""
+    nets = {}
     for inst in cells:
-        if kind_of(inst) in ("tie_low", "tie_high"):
+        kind = kind_of(inst)
+        if kind in ("tie_low", "tie_high"):
             net = output_net(inst)
             if net is not None:
-                nets.add(net.getName())
-                if kind_of(inst) == "tie_low":
-                    low = net.getName()
-    return nets, low
+                nets[kind] = net.getName()
+    return nets.get("tie_low"), nets.get("tie_high")
 
 
 def kind_of(inst):
     return re.sub(r"_flop_\d+$", "_flop", SPARE.match(inst.getName()).group(2))
 
 
-def is_free(inst, ties, low, cluster_cells):
-    """Inputs on the cluster's tie nets, outputs open. A clock gate's output may
-    clock only its cluster's spare flops, and its enables must stay on the
-    tie-low, since an open gate is in use. A tie may feed only its cluster."""
+def is_free(inst, low, high, cluster_cells):
+    """Each input on the tie net that insertion gave its pin, outputs open. A
+    clock gate's output may clock only its cluster's spare flops. A tie may
+    feed only its cluster."""
     names = {cell.getName() for cell in cluster_cells}
     kind = kind_of(inst)
     for iterm in inst.getITerms():
@@ -86,9 +86,8 @@ def is_free(inst, ties, low, cluster_cells):
         if iterm.isInputSignal():
             if pin in CLOCK_PINS and kind.endswith(("_flop", "_gate")):
                 continue
-            if net is None or net.getName() not in ties:
-                return False
-            if kind.endswith("_gate") and net.getName() != low:
+            tie = high if pin in HIGH_PINS else low
+            if net is None or tie is None or net.getName() != tie:
                 return False
         elif iterm.isOutputSignal() and net is not None:
             if not reaches_only(net, inst, names):
@@ -165,9 +164,9 @@ def nearest(block, kind, x, y, count):
         raise SpareError(f"unknown spare kind {kind}; kinds: {', '.join(sorted(kinds))}")
     found = []
     for cells in groups.values():
-        ties, low = tie_nets(cells)
+        low, high = tie_nets(cells)
         for inst in cells:
-            if kind not in names_of(inst) or not is_free(inst, ties, low, cells):
+            if kind not in names_of(inst) or not is_free(inst, low, high, cells):
                 continue
             cx, cy = centre(block, inst.getBBox())
             found.append((abs(cx - x) + abs(cy - y), inst.getName(), inst.getMaster().getName(), cx, cy))

@@ -37,7 +37,8 @@ def names(rows):
 
 # IN-PROCESS CASES
 # The cluster nearest to the die's centre is used up one cell at a time, and
-# each used cell must drop out of the list.
+# each used cell must drop out of the list. A spare flop of the next cluster
+# is used for the reset case, because both of the first cluster's are taken.
 
 def search_cases(results, block):
     die = block.getDieArea()
@@ -50,9 +51,10 @@ def search_cases(results, block):
     results.check([row[0] for row in rows] == sorted(row[0] for row in rows), "distances not in order")
     results.check(names(find_spares.nearest(block, "sg13g2_nand2_1", x, y, 4)) == names(rows),
                   "the cell name and the kind give different lists")
-    if not rows:
+    if len(rows) < 2:
         return
-    cluster = rows[0][1].rsplit("_", 2)[0]
+    cluster, neighbour = (row[1].rsplit("_", 2)[0] for row in rows[:2])
+    every = sum(len(cells) for cells in find_spares.clusters(block).values())
 
     (dx, dy), source = find_spares.driver_point(block, f"{cluster}_low")
     results.check(source == f"{cluster}_tie_low/L_LO", f"driver of {cluster}_low is {source}")
@@ -66,7 +68,9 @@ def search_cases(results, block):
     used = odb.dbNet_create(block, "test_find_spares_used")
     low = block.findNet(f"{cluster}_low")
     high = block.findNet(f"{cluster}_high")
-    for net in (low, high):
+    neighbour_low = block.findNet(f"{neighbour}_low")
+    neighbour_high = block.findNet(f"{neighbour}_high")
+    for net in (low, high, neighbour_low, neighbour_high):
         net.setDoNotTouch(False)
 
     def use(instance, pin, net):
@@ -84,19 +88,16 @@ def search_cases(results, block):
             ("mux2_1", f"{cluster}_mux2_1", "S", None),
             ("core_flop", f"{cluster}_core_flop_0", "Q", used),
             ("core_flop", f"{cluster}_core_flop_1", "D", used),
-            ("core_gate", f"{cluster}_core_gate", "GATE", high)):
-        before = names(find_spares.nearest(block, kind, dx, dy, 100))
+            ("core_gate", f"{cluster}_core_gate", "GATE", high),
+            ("nor2_1", f"{cluster}_nor2_1", "B", high),
+            ("core_flop", f"{neighbour}_core_flop_0", "RESET_B", neighbour_low)):
+        before = names(find_spares.nearest(block, kind, dx, dy, every))
         use(instance, pin, net)
-        after = names(find_spares.nearest(block, kind, dx, dy, 100))
+        after = names(find_spares.nearest(block, kind, dx, dy, every))
         results.check(instance in before and instance not in after,
                       f"{instance} with {pin} {'open' if net is None else 'on ' + net.getName()} is "
                       f"{'still' if instance in after else 'not even before'} listed as free")
         results.check(set(before) - set(after) == {instance}, f"using {instance} changed more than itself")
-
-    # An input moved to the cluster's other tie net leaves the cell free.
-    use(f"{cluster}_nor2_1", "B", high)
-    results.check(f"{cluster}_nor2_1" in names(find_spares.nearest(block, "nor2_1", dx, dy, 100)),
-                  f"{cluster}_nor2_1 with B on {cluster}_high is not listed as free")
 
 
 # COMMAND-LINE CASES
