@@ -92,9 +92,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # ELECTRICAL REPAIR
 # Run r05 routed with weak cells on nets of 130 to 210 fF (2.2 to 2.7 ns each at
-# the slow corner) that repair had passed on placement estimates. Repair aims
-# at 40% of Liberty's slew limit and 60% of its capacitance limits instead.
-export SLEW_MARGIN = 60
+# the slow corner) that repair had passed on placement estimates, and r14's
+# register read path still had drivers at 0.67 to 0.92 ns of slew on routed
+# loads of 146 to 254 fF. Repair aims at 20% of Liberty's 2.507 ns slew limit
+# (0.50 ns) and 60% of its capacitance limits, after placement and again on
+# the global route.
+export SLEW_MARGIN = 80
 export CAP_MARGIN = 40
 
 # CLOCK TREE
@@ -129,6 +132,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # FILL
 # Filler goes in after detailed routing, where decap cells are not clean, so

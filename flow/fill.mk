@@ -32,18 +32,28 @@ $(FILL_DIR)/pn_tracker.gds: $(FILL_RESULTS)/6_final.gds $(FILL_DIR)/keepout_boxe
 # -0.303 ns and slowed clock edges past their limit in r13. 1.0 um is the
 # first pass's own space to wires; 2.0 um left Metal2 under its global
 # minimum on r12, and what the keep-out leaves is repaired by the fill
-# rounds.
+# rounds. In r14 fill on the layers above and below still cost the kept
+# nets 0.1 ns, so the footprints of the least-slack nets are kept clear on
+# both neighbours as well (keepout_boxes.py), by twice the oxide between the
+# layers.
 FILL_KEEPOUT_UM = 1.0
 FILL_SLACK_NS = 0.5
+FILL_ITF = $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf
+
+# A fill round repairs the nets that the fill slowed, and the next fill must
+# keep clear of them again even where the repair took them over the margin,
+# so the rounds hold every net that an earlier round kept clear
+# (flow/eco/rounds.py).
+FILL_HELD = $(wildcard build/fill/keepout_nets_held.txt)
 FILL_SOURCE = $(notdir $(realpath $(FILL_RESULTS)))
 FILL_SPEF ?= build/signoff/eco_judge_$(FILL_SOURCE)/parasitics/slow_1p08V_125C.spef
 FILL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach sram,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
-$(FILL_DIR)/keepout_nets.txt: $(FILL_RESULTS)/6_final.odb $(FILL_SPEF) flow/fill/keepout_nets.tcl
+$(FILL_DIR)/keepout_nets.txt: $(FILL_RESULTS)/6_final.odb $(FILL_SPEF) flow/fill/keepout_nets.tcl $(FILL_HELD)
 	mkdir -p $(FILL_DIR)
-	set -o pipefail; FILL_ODB=$(FILL_RESULTS)/6_final.odb FILL_SPEF=$(FILL_SPEF) \
+	set -o pipefail; FILL_ODB=$(FILL_RESULTS)/6_final.odb FILL_SPEF=$(FILL_SPEF) FILL_HELD=$(FILL_HELD) \
 		FILL_SDC=flow/constraints/pn_tracker_func.sdc FILL_SLACK_NS=$(FILL_SLACK_NS) FILL_OUT=$@.new \
 		openroad -threads $(FILL_JOBS) -exit -no_splash -no_init flow/fill/keepout_nets.tcl 2>&1 \
 		| tee $(FILL_DIR)/keepout_nets.log
@@ -51,7 +61,7 @@ $(FILL_DIR)/keepout_nets.txt: $(FILL_RESULTS)/6_final.odb $(FILL_SPEF) flow/fill
 
 $(FILL_DIR)/keepout_boxes.txt: $(FILL_DIR)/keepout_nets.txt $(FILL_RESULTS)/6_final.odb flow/fill/keepout_boxes.py
 	set -o pipefail; $(FILL_PYTHON) flow/fill/keepout_boxes.py --def $(FILL_RESULTS)/6_final.def \
-		--lef $(FILL_LEFS) --nets $< --out $@ 2>&1 | grep -v "^Warning: No mapping" | tee $(FILL_DIR)/keepout_boxes.log
+		--lef $(FILL_LEFS) --nets $< --itf $(FILL_ITF) --keepout-um $(FILL_KEEPOUT_UM) --out $@ 2>&1 | grep -v "^Warning: No mapping" | tee $(FILL_DIR)/keepout_boxes.log
 
 # DENSITY
 # Our figures for the table in the integration notes, before and after fill,

@@ -20,7 +20,7 @@ synth:
 # A new configuration or hook invalidates the floorplan stage, which
 # ORFS does not track. The hooks of later stages invalidate only their own.
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/load_split.tcl
-ROUTE_INPUTS = flow/pre_global_route.tcl
+ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_global_route.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.cfg \
 	$(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS),$(wildcard flow/*.tcl))
 

@@ -463,6 +463,97 @@ foreach net [$block getNets] {
 retime
 puts "post_cts: $split buffers added under clock nets over $fanout_limit loads"
 
+# LEAVES ACROSS A MACRO
+# A leaf cluster can take a register on the far side of a memory row, and
+# its wire then runs over or round the memory. In r14 such a sink of a
+# control register leaf read 153 ps at the typical corner without fill and
+# 163 ps with it (limit 150 ps). Such sinks get a leaf buffer of their own
+# beside them, driven from the same net as their leaf driver, so that the
+# crossing is made by one wire into a buffer and not by the leaf wire.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc crosses_macro {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {min($y0, $y1) < $bottom && max($y0, $y1) > $top && min($x0, $x1) > $left && max($x0, $x1) < $right} {
+      return 1
+    }
+    if {min($x0, $x1) < $left && max($x0, $x1) > $right && min($y0, $y1) > $bottom && max($y0, $y1) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set leaf_moves 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [register_loads $net]] == 0} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set across {}
+  foreach load [register_loads $net] {
+    lassign [[$load getInst] getLocation] x y
+    if {[crosses_macro $driver_x $driver_y $x $y]} {
+      lappend across [list $x $y "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  if {[llength $across] == 0} {
+    continue
+  }
+
+  # A leaf buffer of their own, beside them, on the leaf driver's input net.
+  # Where that net is full, the buffer hangs on the leaf net itself, one
+  # buffer later, and timing repair takes up the skew.
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {[llength [$parent getITerms]] > $fanout_limit} {
+    set parent $net
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach entry $across {
+    set sum_x [expr {$sum_x + [lindex $entry 0]}]
+    set sum_y [expr {$sum_y + [lindex $entry 1]}]
+  }
+  set name "[$net getName]_across"
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  odb::dbNet_create $block "${name}_out"
+  [$block findNet "${name}_out"] setSigType CLOCK
+  connect_pin [get_nets [$parent getName]] [get_pins "$name/A"]
+  connect_pin [get_nets "${name}_out"] [get_pins "$name/X"]
+  foreach entry $across {
+    move_pin [lindex $entry 2] "${name}_out"
+    puts "post_cts: [lindex $entry 2] moved from [$net getName] to ${name}_out"
+    incr leaf_moves
+  }
+  $buffer setLocation [expr {$sum_x / [llength $across]}] [expr {$sum_y / [llength $across]}]
+  $buffer setPlacementStatus PLACED
+  incr leaf_buffers
+}
+retime
+puts "post_cts: $leaf_moves clock sinks across a macro from their leaf driver moved behind $leaf_buffers leaf buffers of their own"
+
 # PORT REGISTERS
 # Port budgets count from the mean arrival at the registers, and registers on
 # port paths must be within 0.5 ns of it. Those near the clk_core pin come

@@ -8,6 +8,8 @@ VARIANTS = "build/flow/results/ihp-sg13g2/pn_tracker"
 JUDGED = ("slack", "electrical")
 GAIN = 0.005                  # ns of worst slack that counts as progress
 FILL_TIMING_OUT = "build/signoff/fill_timing"
+FILL_NETS = "build/fill/eco/keepout_nets.txt"
+FILL_HELD = "build/fill/keepout_nets_held.txt"
 
 
 def read_judgement(variant, out):
@@ -45,6 +47,27 @@ def judge_with_fill(variant, threads):
     subprocess.run(["make", "fill", f"FILL_JOBS={min(threads, 4)}"], check=True)
     subprocess.run(["make", "fill-timing", f"FILL_TIMING_THREADS={threads}"], check=False)
     return read_judgement(f"{variant}+fill", FILL_TIMING_OUT)
+
+
+# The nets that this fill kept clear stay clear in every later fill
+# (flow/fill.mk, FILL_HELD), so that a round's repair meets the same fill.
+def hold_keepout():
+    held = {}
+    for path in (FILL_HELD, FILL_NETS):
+        if os.path.exists(path):
+            with open(path) as text:
+                for line in text:
+                    fields = line.split()
+                    if len(fields) != 2:
+                        raise SystemExit(f"rounds: unreadable line in {path}: {line.strip()}")
+                    if held.get(fields[0]) != "slack":
+                        held[fields[0]] = fields[1]
+    if not held:
+        raise SystemExit(f"rounds: no keep-out nets in {FILL_NETS}")
+    with open(FILL_HELD + ".new", "w") as out:
+        out.write("".join(f"{name} {kind}\n" for name, kind in sorted(held.items())))
+    os.replace(FILL_HELD + ".new", FILL_HELD)
+    print(f"rounds: {len(held)} nets held clear of the fill", flush=True)
 
 
 def eco_round(current, variant, parasitics, threads):
@@ -122,6 +145,7 @@ def fill_rounds(args):
               f"{current['failing']} failing items", flush=True)
         if current["failing"] == 0:
             break
+        hold_keepout()
         variant = f"eco_{next_number}"
         next_number += 1
         eco_round(final, variant, os.path.abspath(os.path.join(FILL_TIMING_OUT, "parasitics")), args.threads)

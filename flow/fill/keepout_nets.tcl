@@ -27,7 +27,7 @@ set nets [dict create]
 set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-    dict set nets [$net getName] 1
+    dict set nets [$net getName] clock
     incr clock_nets
   }
 }
@@ -38,14 +38,26 @@ foreach path $paths {
     set pin [get_property $point pin]
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
-      dict set nets [get_full_name $net] 1
+      dict set nets [get_full_name $net] slack
     }
   }
 }
+set held 0
+if {$::env(FILL_HELD) ne ""} {
+  set text [open $::env(FILL_HELD)]
+  foreach line [split [read $text] "\n"] {
+    lassign $line name kind
+    if {$name ne "" && ![dict exists $nets $name]} {
+      dict set nets $name $kind
+      incr held
+    }
+  }
+  close $text
+}
 set out [open $::env(FILL_OUT) w]
 foreach name [lsort [dict keys $nets]] {
-  puts $out $name
+  puts $out "$name [dict get $nets $name]"
 }
 close $out
-puts [format "keepout_nets: %d clock nets and the nets of %d setup paths under %.2f ns, %d nets" \
-  $clock_nets [llength $paths] $margin [dict size $nets]]
+puts [format "keepout_nets: %d clock nets, the nets of %d setup paths under %.2f ns and %d held from earlier rounds, %d nets" \
+  $clock_nets [llength $paths] $margin $held [dict size $nets]]
