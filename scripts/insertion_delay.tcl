@@ -1,5 +1,8 @@
+# The same check runs on the database with the fill, under its own name.
+set check [expr {[info exists ::env(CHECK)] && $::env(CHECK) ne "" ? $::env(CHECK) : "insertion-delay"}]
+
 proc fail {message} {
-  puts "insertion-delay: FAIL $message"
+  puts "$::check: FAIL $message"
   exit 1
 }
 
@@ -47,7 +50,7 @@ if {$spef ne ""} {
     set parasitics "estimated from global routing"
   }
 }
-puts "insertion-delay: [file tail $::env(ODB)], slow corner, parasitics $parasitics"
+puts "$check: [file tail $::env(ODB)], slow corner, parasitics $parasitics"
 
 # CLOCK SINKS
 # Register clock pins, clock gate inputs and SRAM clocks, with their clocks as STA sees them.
@@ -120,18 +123,18 @@ foreach kind {flops "clock gates" "SRAM clocks"} {
     fail "no clk_core $kind found"
   }
   set values [dict get $kinds $kind]
-  puts [format "insertion-delay: clk_core %-11s %5d, arrival %.3f to %.3f ns" $kind [llength $values] \
+  puts [format "$check: clk_core %-11s %5d, arrival %.3f to %.3f ns" $kind [llength $values] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-puts [format "insertion-delay: clk_core latest %.3f ns at %s" $worst $worst_pin]
+puts [format "$check: clk_core latest %.3f ns at %s" $worst $worst_pin]
 # Spare flops sit behind clock gates with their enable tied off, so they carry no clock.
 set spares [lsearch -all -inline -glob $unclocked spare_*]
 set others [lsearch -all -inline -not -glob $unclocked spare_*]
 if {[llength $spares] > 0} {
-  puts "insertion-delay: [llength $spares] spare flop clock pins carry no clock (gates tied off)"
+  puts "$check: [llength $spares] spare flop clock pins carry no clock (gates tied off)"
 }
 if {[llength $others] > 0} {
-  puts "insertion-delay: [llength $others] sinks carry no clock, first [lindex $others 0]"
+  puts "$check: [llength $others] sinks carry no clock, first [lindex $others 0]"
 }
 
 # PORT REGISTERS
@@ -212,18 +215,18 @@ dict for {clock names} $groups {
   foreach item $arrivals {
     set total [expr {$total + [lindex $item 0]}]
   }
-  puts [format "insertion-delay: %s port registers %d, arrival %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
+  puts [format "$check: %s port registers %d, arrival %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
     $clock [llength $arrivals] $low $high [expr {$total / [llength $arrivals]}] [expr {$high - $low}]]
-  puts "insertion-delay: $clock earliest $low_pin, latest $high_pin"
+  puts "$check: $clock earliest $low_pin, latest $high_pin"
 }
 
 # VERDICT
 if {$over > 0} {
   fail [format "clk_core insertion delay %.3f ns at %s, %d sinks above %.3f ns" $worst $worst_pin $over $limit]
 }
-puts [format "insertion-delay: PASS clk_core insertion delay %.3f ns, limit %.3f ns" $worst $limit]
+puts [format "$check: PASS clk_core insertion delay %.3f ns, limit %.3f ns" $worst $limit]
 if {[file tail $::env(ODB)] ne "6_final.odb" || $spef eq ""} {
-  puts [format "insertion-delay: OPEN %.3f ns on %s with parasitics %s, not yet on the routed and extracted layout" \
+  puts [format "$check: OPEN %.3f ns on %s with parasitics %s, not yet on the routed and extracted layout" \
     $worst [file tail $::env(ODB)] $parasitics]
 }
 exit 0

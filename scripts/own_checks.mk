@@ -13,14 +13,14 @@ FINAL_NETLIST ?= $(OWN_RESULTS)/6_final.v
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
 SYNTH_NETLIST ?= $(OWN_BASE)/1_2_yosys.v
 
-.PHONY: own-checks scan-sim reset-xcheck insertion-delay power-ratio current-density
+.PHONY: own-checks scan-sim reset-xcheck insertion-delay insertion-delay-fill power-ratio current-density
 
 # Every check runs even when an earlier one fails, and the pending list is written from the
 # verdicts that they leave behind.
 own-checks:
 	@mkdir -p $(OWN_CHECKS_OUT)
 	@status=0; \
-	for check in scan-sim reset-xcheck insertion-delay power-ratio current-density; do \
+	for check in scan-sim reset-xcheck insertion-delay insertion-delay-fill power-ratio current-density; do \
 		log=$(OWN_CHECKS_OUT)/$$check.log; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $$log 2>&1 || status=1; \
 		grep -E "^$$check: (PASS|FAIL|OPEN)" $$log || echo "$$check: no verdict, see $$log"; \
@@ -52,6 +52,16 @@ INSERTION_LIMIT_NS ?= 3.0
 
 insertion-delay:
 	ODB=$(INSERTION_ODB) SPEF=$(INSERTION_SPEF) LIMIT_NS=$(INSERTION_LIMIT_NS) \
+	SDC=flow/constraints/pn_tracker_func.sdc \
+	LIBERTY="$(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)" \
+	openroad -exit -no_splash -threads $(OWN_THREADS) scripts/insertion_delay.tcl
+
+# The same limit on the copy of the database that holds the fill, with
+# sign-off's slow extraction of it (flow/fill.mk, fill-timing).
+insertion-delay-fill:
+	CHECK=insertion-delay-fill ODB=$(CURDIR)/build/fill/eco/timed/6_final.odb \
+	SPEF=$(CURDIR)/build/signoff/fill_timing/parasitics/slow_1p08V_125C.spef LIMIT_NS=$(INSERTION_LIMIT_NS) \
 	SDC=flow/constraints/pn_tracker_func.sdc \
 	LIBERTY="$(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		$(foreach sram,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)" \

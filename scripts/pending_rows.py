@@ -4,7 +4,7 @@ import os
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHECKS = ["scan-sim", "reset-xcheck", "insertion-delay", "power-ratio", "current-density"]
+CHECKS = ["scan-sim", "reset-xcheck", "insertion-delay", "insertion-delay-fill", "power-ratio", "current-density"]
 NOTE = "# Rows without a colon come from 'make own-checks' (scripts/pending_rows.py)."
 
 
