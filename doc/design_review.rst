@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work, from the requirements and the plan alone. Each
 finding was worked as a concrete case by reading and arithmetic. No flow or simulation was run
 for the review itself. A second review of the plan added four cases (S1 to S4), and the review
-of the plan for release 1.1 (spare cells and fill) five more (U1 to U5). The table keeps
+of the plan for release 1.1 (spare cells and fill) five more (U1 to U5). Rows F1 to F7 are
+faults that the development runs of release 1.1 showed (r14 and its trials), worked the same
+way before the next layout. The table keeps
 the failing case, its severity, the fix, and the test or run that covers it. Run names are the
 testbench's runs (``test=NAME``) and the flow's stages.
 
@@ -169,3 +171,59 @@ budgets.
      - Spare flops behind a spare clock gate whose enable is tied off; the register side holds
        spares of both clocks.
      - the power own check on the release layout, with the spares' share stated
+   * - F1
+     - Fill on the layers above and below still loads the nets that the keep-out holds clear on
+       their own layer: r14's worst path (``u_correlator.previous[33]`` to
+       ``acc_write_data[89]``) went from +0.093 ns without fill to -0.066 ns with it.
+     - serious
+     - The least-slack nets' footprints are kept clear on both neighbouring layers by twice the
+       oxide between them (integration notes, Fill and density). Clock wires keep their own
+       layer only, since Metal2 fell to 34.00% global with them.
+     - ``make fill fill-timing fill-density`` on r14's ``eco_4``: +0.049 ns, Metal2 35.60%, the
+       kit's deck flags TM2.c only; the fill rounds of the release run
+   * - F2
+     - A fill round's repair is undone when the next fill picks its nets anew: r14's second
+       round read +0.040 ns on the old fill and -0.066 ns on the new one.
+     - moderate
+     - The rounds hold every net that an earlier fill kept clear (``FILL_HELD``), and the ECO's
+       setup margin (0.15 ns) exceeds the shift of 0.106 ns.
+     - ``make fill-rounds`` in the release run, its record ``fill_rounds.txt``
+   * - F3
+     - A leaf of the clock tree takes a register across a memory row, and its wire then runs
+       over or round the memory: ``tone_enable_shadow[28]/CLK`` at 153.48 ps without fill and
+       163.06 ps with it, limit 150 ps. The placement estimate read 36 ps.
+     - serious
+     - Such sinks get a leaf buffer of their own beside them (``post_cts.tcl``, LEAVES ACROSS A
+       MACRO).
+     - sign-off's clocks group with and without fill (``make fill-timing``) on the release run;
+       ``insertion-delay-fill`` for insertion delay and port-register skew with the fill
+   * - F4
+     - The register read path (``u_register_bridge.access_address`` to
+       ``u_control_registers.access_rdata``) lost slack with each base (-0.462, -0.562,
+       -0.640 ns in r12 to r14) on drivers that the flow's repair left at 0.67 to 0.92 ns of
+       slew and on decode nets that cross the loop state row nearest the north edge.
+     - serious
+     - Data transition target of 0.50 ns for the flow's repair after placement and on the
+       global route (``SLEW_MARGIN`` 80). A placement region for the register map and a scripted
+       move of it north of that row were tried and dropped (``runs/r14_spares_layout.rst``).
+     - the release run's base on sign-off's extraction, beside r12 and r14
+   * - F5
+     - ``hist_1``'s data inputs miss hold at the slow corner (-0.218 ns on r14's base): its clock
+       buffer hangs on the correlator branch's root net 550 um away, and the detailed placement,
+       power recovery and antenna repair after the global route's hold repair left it at
+       -0.48 ns on the global route's own estimate.
+     - moderate
+     - Hold is repaired again after the global route's last change (``post_global_route.tcl``).
+     - the release run's base on sign-off's extraction
+   * - F6
+     - The spare finder lists a spare as free after an ECO moved one of its inputs to the other
+       tie net.
+     - moderate
+     - A spare is free only with each input on the tie net that insertion gave its pin.
+     - ``make find-spares-test`` (fails with the old rule)
+   * - F7
+     - Metal5 and TopMetal1 fill lies over the memories, whose models know nothing of it.
+     - minor
+     - None. The kit's memory datasheets state only that the memories use metal up to Metal4,
+       and its LEF leaves Metal5 and above free (integration notes, Fill and density).
+     - none; listed as a limit of the views

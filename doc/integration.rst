@@ -279,6 +279,14 @@ and shifts it between rounds until nothing more fits. A few points are not obvio
   nets in all. Without the keep-out, grounded fill at 0.42 um took r12's worst setup path from
   +0.059 to -0.303 ns, and in r13 it slowed four clock pins past 150 ps (section Timing with the
   fill).
+- The wires of the least-slack nets are also kept clear on the layers above and below. Their
+  footprint goes on both neighbours, grown so that fill keeps twice the oxide between the two
+  layers from it (1.00 um between Metal1 and Metal2, 1.08 um up to Metal5, 1.70 um between Metal5
+  and TopMetal1, from the kit's layer stack). A plate further out sees little of the wire's
+  fringe field. Clock wires keep their own layer clear only, because on both neighbours as well
+  they took Metal2 to 34.00% global on r14 (limit 35%).
+- The fill rounds keep every net that an earlier round kept clear, with its kind, so that a
+  round's repair meets the same fill the next time (``build/fill/keepout_nets_held.txt``).
 - The fill shapes float. None is tied to a supply.
 
 The kit's LEF of both memories (``RM_IHPSG13_1P_64x64_c2_bm_bist`` and
@@ -849,14 +857,53 @@ keep-out, ``make fill-rounds`` gave (``runs/r14_spares_layout.rst``):
      - -0.066, +0.047
      - 1
 
-Timing with the fill does not close on r14: one endpoint (``u_correlator.previous[33]`` to
-``u_correlator.acc_write_data[89]``, -0.066 ns) and one clock pin stay over their limits after
-two fill rounds. The nets of that path are in the keep-out, so the fill that still loads them
-lies on the layers above and below, where the keep-out does not reach.
+Timing with the fill did not close on r14: one endpoint (``u_correlator.previous[33]`` to
+``u_correlator.acc_write_data[89]``, -0.066 ns) and one clock pin stayed over their limits after
+two fill rounds. The nets of that path were in the keep-out, so the fill that still loaded them
+lay on the layers above and below. The second round's repair had also read +0.040 ns on the old
+fill, which the new fill, drawn with a new net selection, did not keep (a shift of 0.106 ns). The
+ECO's setup margin of 0.15 ns covers that shift once the rounds hold their nets.
 
-The clock pin over its limit is ``u_control_registers.tone_enable_shadow[28]/CLK`` (162.9 ps at
-the typical corner, where the limit is 150 ps). The fill rounds repair data paths and leave the
-tree alone, and the keep-out holds fill off clock wires on their own layer only.
+With the keep-out on the layers above and below for the least-slack nets, and nothing else
+changed, the fill on r14's ``eco_4`` (sign-off's timing groups on the filled copy, r14 trial in
+``runs/r14_spares_layout.rst``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill on ``eco_4``
+     - setup, ``func`` slow (ns)
+     - hold, worst of both modes and three corners (ns)
+     - ``shift`` setup, slow (ns)
+     - Metal2 global density
+   * - none
+     - +0.093
+     - +0.007 (fast)
+     - +6.629
+     - 15.93%
+   * - keep-out on the wires' own layer (r14's rounds)
+     - -0.066
+     - +0.047
+     - +6.553
+     - 36.21% (on ``eco_2``)
+   * - own layer and, for the least-slack nets, both neighbours
+     - +0.049
+     - +0.044
+     - +6.558
+     - 35.60%
+
+The fill costs hold nothing that matters and shift setup 0.07 ns of 6.6 ns, because it delays
+data paths at least as much as the capturing clocks. So the keep-out picks its nets from ``func``
+setup at the slow corner alone, and neither ``shift`` nor hold needs nets of its own.
+
+The clock pin over its limit, ``u_control_registers.tone_enable_shadow[28]/CLK``, is a fault of
+the tree and not of the fill. It reads 153.48 ps at the typical corner on r14's ``eco_4`` without
+fill (sign-off's clocks group) and 163.06 ps with either fill. Its leaf net
+(``clknet_3_5__leaf__088774_``) drives three registers beside its buffer and this one 110 um
+away on the far side of ``state_bank0_0``, so the leaf wire crosses the memory row. No spare
+clock gate hangs on that net. The flow now gives such sinks a leaf buffer of their own on the
+near side (``post_cts.tcl``, LEAVES ACROSS A MACRO). The fill rounds repair data paths only, so a
+clock pin must meet its limit from the tree.
 
 Repeatable GDS
 ~~~~~~~~~~~~~~

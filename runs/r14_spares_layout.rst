@@ -175,6 +175,69 @@ keep-out holds fill 1.0 um off the clock wires on their own layer but not on the
 below. A keep-out of clock wires on the adjacent layers, or a rebuffer rule for clock nets whose
 slew the filled extraction puts over the limit, was not tried.
 
+Trials on r14's databases
+-------------------------
+
+Before the next layout, each open item was traced on r14's own databases. These trials changed
+copies of the scripts in scratch folders and wrote nothing into r14.
+
+**Clock pin.** Sign-off's clocks group on ``eco_4`` without fill already fails the pin:
+
+::
+
+   fail slew/func/typ_1p20V_25C: 153.48 ps (at most 150), u_control_registers.tone_enable_shadow[28]$_DFFE_PN0P_/CLK; 1 of 10487 pins over
+
+Its leaf net ``clknet_3_5__leaf__088774_`` drives three registers at (1163 to 1182, 1206 to
+1217) um beside its buffer and this one at (1183, 1331) um, across ``state_bank0_0`` (y 1247 to
+1312 um). No spare clock gate hangs on it. The placement estimate gave the pin 36 ps. The new
+section of ``post_cts.tcl`` (LEAVES ACROSS A MACRO), run on r14's tree database, found 19 such
+sinks on 8 leaves and gave each group a leaf buffer of its own.
+
+**Setup with fill.** With the least-slack nets kept clear on the layers above and below as well
+(``keepout_boxes.py``), ``make fill fill-timing fill-density`` on ``eco_4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - setup, hold with fill (ns)
+     - Metal2 global
+     - kit's density deck
+   * - own layer (r14's rounds)
+     - -0.066, +0.047
+     - 36.21% (``eco_2``)
+     - TM2.c
+   * - own layer, both neighbours for clock and least-slack nets
+     - not timed
+     - 34.00%
+     - M2.j, TM2.c
+   * - own layer, both neighbours for least-slack nets
+     - +0.049, +0.044
+     - 35.60%
+     - TM2.c
+
+Every window inside the die passed with the last (least Metal2 28.60%). The clock nets therefore
+keep their own layer only, and the pin above is fixed in the tree. ``insertion-delay-fill`` on
+the filled copy read 2.715 ns latest insertion and 0.283 ns port-register skew.
+
+**Register read path.** Two placement fixes were tried from r14's ``3_2_place_iop.odb`` with the
+0.50 ns transition target, and judged at detailed placement on the flow's calibrated estimate
+with ideal clocks. On r14's own ``3_5_place_dp.odb`` the path reads +1.496 ns there, and 77 nets
+of its read cone have pins on both sides of ``state_bank0_0``.
+
+- A placement region (``dbRegion`` with the control registers, the bridge and the read
+  multiplexer's 1,986 cells, 60,086 um2, north of the row): the placer computed a negative free
+  area for the region (``GPL-0302``, density adjusted to -0.05), never reduced its overflow
+  (1.10), and its timing-driven repair stopped with ``[CRITICAL RSZ-2008] buffering pin
+  _129172_/Y: wire step options empty``.
+- The same cells moved into a box north of the row after global placement, their order kept,
+  then legalized: the path read -2.366 ns with the placer's buffers left in place, -1.181 ns
+  with them removed and an incremental global placement added, and 265 nets of the cone
+  crossed the row, because the cone's inputs from the loop engine and the status registers stay
+  south of it.
+
+Neither went into the flow. The next layout takes the transition target alone for this path.
+
 Not run
 -------
 
