@@ -86,12 +86,19 @@ signoff: gds sky130-synth
 # The fill is drawn on the final routing and sign-off times a copy of the
 # database that holds it. Where that misses, a round repairs the database
 # with the filled extraction and the fill is drawn again (flow/eco/rounds.py).
+# The rounds' record holds their verdict, so that a run stopped later picks
+# up after them, and a run stopped during them starts them again.
 FILL_ROUNDS = 2
+FILL_ROUNDS_RECORD = build/signoff/fill_rounds.txt
 
 .PHONY: fill-rounds
 
-fill-rounds:
-	$(PYTHON) flow/eco/rounds.py --rounds 0 --fill-rounds $(FILL_ROUNDS) --threads $(THREADS)
+fill-rounds: $(FILL_ROUNDS_RECORD)
+	awk '/ failing / {failing = $$NF} END {if (failing == "") exit 1; exit failing != 0}' $<
+
+$(FILL_ROUNDS_RECORD): $(ECO_ROUNDS_RECORD)
+	rm -f $@
+	$(PYTHON) flow/eco/rounds.py --rounds 0 --fill-rounds $(FILL_ROUNDS) --threads $(THREADS) || test -f $@
 
 # VIEWS REPEAT
 # A second build of the fill and of the views from the same database must give
