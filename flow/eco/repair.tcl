@@ -161,8 +161,30 @@ puts [lindex $summary end]
 # Where the flow bypassed a latency buffer, a tree buffer was left driving
 # loads up to 900 um away, and their clock pins saw 345 ps of slew at the
 # typical corner (r07). On clock nets with more than 0.2 ns of slew at the
-# slow corner, loads over 250 um from their driver get a buffer halfway
-# between the driver and their centre.
+# slow corner, register clock pins and leaf buffers over 250 um from their
+# driver get a buffer halfway between the driver and their centre. Branch
+# roots and the memories' clock buffers are left where they are: in r15 the
+# rule put a buffer on the clk_core trunk, which made the register branch
+# 0.23 ns later and broke setup and hold across branches.
+proc clocks_registers {inst} {
+  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set far_limit [expr {250 * [$block getDbUnitsPerMicron]}]
 set slew_limit 0.2                       ;# ns
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
@@ -191,7 +213,7 @@ foreach net [$block getNets] {
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || ![clocks_registers [$iterm getInst]]} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
