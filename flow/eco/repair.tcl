@@ -107,6 +107,52 @@ foreach net [$block getNets] {
 # new net that nothing touched afterwards got no route (release run, round 1).
 global_route -start_incremental
 
+# HOLD BUFFERS ON PATHS THAT MISS SETUP
+# The flow's hold repair works on estimates, and on r15's base it left 2.1 ns
+# of delay cells on the worst setup path (tone_reg to control_stage[16]),
+# whose endpoint had 1.05 ns of hold slack at the fast corner on sign-off's
+# extraction. The setup repair only sizes cells, so such buffers are taken
+# out here, one at a time: a hold buffer on a path that misses setup goes
+# when the hold slack through it exceeds its own delay at the slow corner,
+# which bounds its delay at every corner, by the hold margin. The paths are
+# read from a report, because the timer's path objects crashed it here
+# (sta::Path::prevArc).
+proc excess_hold_buffer {hold_margin report} {
+  report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+    -format full -no_line_splits > $report
+  set text [open $report]
+  set names {}
+  foreach line [split [read $text] "\n"] {
+    if {[regexp {^\s*[-\d.]+\s+[-\d.]+\s+[v^]\s+(hold\d+)/X\s+\(sg13g2_(dlygate|buf_)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $text
+  set best {}
+  set best_spare 0.0
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name/X]
+    set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set spare [expr {[get_property $pin slack_min] - $delay - $hold_margin}]
+    if {$spare > $best_spare} {
+      set best_spare $spare
+      set best $name
+    }
+  }
+  return $best
+}
+
+set removed_hold {}
+while {[set name [excess_hold_buffer $hold_margin $reports/eco_hold_buffers.rpt]] ne ""} {
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: hold buffer $name was not removed"
+  }
+  lappend removed_hold $name
+}
+lappend summary "hold buffers taken off paths that miss setup: [llength $removed_hold] ($removed_hold)"
+puts [lindex $summary end]
+
 # DRIVERS NEAR THEIR CAPACITANCE LIMIT
 # repair_design times the nets that it considers with estimated wires, which
 # can read shorter than the routed ones, and left an inv_1 at 316 fF against
