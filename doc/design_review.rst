@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, from the requirements and the plan alone. Each
 finding was worked as a concrete case by reading and arithmetic. No flow or simulation was run
 for the review itself. A second review of the plan added four cases (S1 to S4), and the review
-of the plan for release 1.1 (spare cells and fill) five more (U1 to U5). Rows F1 to F7 are
+of the plan for release 1.1 (spare cells and fill) five more (U1 to U5). Rows F1 to F9 are
 faults that the development runs of release 1.1 showed (r14 and its trials), worked the same
 way before the next layout. The table keeps
 the failing case, its severity, the fix, and the test or run that covers it. Run names are the
@@ -227,3 +227,20 @@ budgets.
      - None. The kit's memory datasheets state only that the memories use metal up to Metal4,
        and its LEF leaves Metal5 and above free (integration notes, Fill and density).
      - none; listed as a limit of the views
+   * - F8
+     - The ECO's rule for clock nets with far loads put buffers inside the tree, on the
+       ``clk_core`` trunk and before the correlator's memory clock buffers among them: the
+       register branch came 0.23 ns later, setup went from -0.298 to -0.319 ns and hold to
+       -0.120 ns (r15, first round).
+     - serious
+     - The rule buffers only register clock pins and leaf buffers that lie far from their driver.
+     - r15's rounds, and sign-off's clocks group on their result (port skew 0.305 ns, clock pins
+       under 76.4 ps on ``eco_1``)
+   * - F9
+     - Hold buffers that the flow put in on estimates sit on paths that miss setup, and the
+       ECO's setup repair only sizes cells: 2.1 ns of delay cells before
+       ``control_stage[16]/D``, which has 1.05 ns of hold slack at the fast corner (r15).
+     - serious
+     - The ECO takes out a hold buffer on such a path when the hold slack through it exceeds
+       its slow-corner delay by the hold margin.
+     - a round from r15's ``eco_2``: -0.114 to -0.012 ns, hold +0.051 ns; r15's rounds

@@ -1,0 +1,162 @@
+r15: base layout with margin, fill keep-out above and below, first release run of 1.1
+=====================================================================================
+
+``make signoff`` in a clean clone at commit a984973, started first in the session, so that it
+would be release 1.1's run if it closed. The base flow changed in three places against r14: a
+data transition target of 0.50 ns for the flow's repair (``SLEW_MARGIN`` 80), a hold repair after
+the global route's last change (``post_global_route.tcl``), and a leaf buffer of their own for
+clock sinks across a memory row from their leaf driver (``post_cts.tcl``). The fill kept the
+least-slack nets clear on the layers above and below as well, and the fill rounds hold their
+nets.
+
+Placement, tree and global route
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r15
+   * - buffers inserted by repair after placement
+     - 396
+     - 1,640
+   * - buffers inserted by repair on the global route
+     - 467
+     - 867
+   * - utilization after global route
+     - 59%
+     - 60%
+   * - worst setup on the global route's estimate
+     - -0.23 ns (TNS -0.43)
+     - -0.03 ns (TNS -0.05)
+   * - standard-cell area of the routed base
+     - 1.277 mm2
+     - 1.300 mm2
+
+The tree step moved 23 clock sinks that lay across a memory row from their leaf driver behind
+11 leaf buffers of their own. The global route's own repair left 792 hold endpoints at
+-0.117 ns (``RSZ-0064``, setup in the way), and the repair after its last change found 45 and
+inserted 48 buffers:
+
+::
+
+   [INFO RSZ-0046] Found 45 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 48 hold buffers.
+   worst slack min -0.041
+   worst slack max -0.040
+
+Detailed routing ended with no violation.
+
+Base on sign-off's extraction
+-----------------------------
+
+::
+
+   rounds: base setup -0.298 hold 0.012 ns, 5 failing items
+   fail setup/func/slow_1p08V_125C: -0.29813 ns (at least 0), u_chan_input.tone_reg[6]$_DFF_PN0_/Q to u_loop_engine.control_stage[16]$_DFF_PN0_/D; 21 of 21859 endpoints miss, by 1.76 ns in all
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _133652_/X 377.7 fF (at most 300)
+
+.. list-table::
+   :header-rows: 1
+
+   * - base, sign-off's extraction
+     - r12
+     - r14
+     - r15
+   * - worst setup (ns)
+     - -0.462
+     - -0.640
+     - -0.298
+   * - register read path (ns)
+     - -0.462
+     - -0.640
+     - +0.049
+   * - worst hold (ns)
+     - +0.016
+     - -0.218 (``hist_1``)
+     - +0.012 (fast)
+   * - ``hist_1`` data inputs, hold at slow (ns)
+     - -
+     - -0.218
+     - +0.523
+
+The register read path is no longer the worst: its drivers now meet the transition target, and
+the path reads +0.049 ns. The worst path runs from the channel input's tone register to the
+loop engine's control stage and carries four hold buffers (3.2 ns) that the flow put ahead of
+its endpoint for a shorter path to the same pin. The memory input class of r14 is gone.
+
+First ECO round and its fault
+-----------------------------
+
+The first ECO round made the layout worse on sign-off's extraction, and the rounds kept the base:
+
+::
+
+   rounds: eco_1 setup -0.319 hold -0.120 ns, 7 failing items
+   rounds: eco_1 gained nothing over base
+
+Its rule for clock nets with far loads had put a buffer halfway along 21 clock nets with more
+than 0.2 ns of slew, every one of them inside the tree: the ``clk_core`` trunk
+(``eco_clock_far_0``), the correlator branch's root net with the memories' clock buffers, and
+17 nets whose far loads were leaf buffers. The register branch came 0.23 ns later, so the port
+registers launched later (setup -0.319 ns), and hold failed across branches (-0.120 ns on scan
+paths into the gain table). The run was stopped in its first fill round, the rule was limited
+to register clock pins and leaf buffers (commit f825796), and ``make signoff`` was started again
+in the same clone. The base stages were not rerun, because no input of theirs changed.
+
+With the fill on the base, sign-off's timing groups read -0.422 ns setup and one port register
+0.684 ns from the mean arrival (``u_loop_engine.capture[55]``, limit 0.5 ns). Without fill the
+same register is 0.615 ns off (sign-off's clocks group on the base): its leaf buffer is fed from
+600 um away across three memory rows. Every clock pin stayed under 84.5 ps with the fill (r14:
+163.06 ps).
+
+Second rounds and the hold buffers in the way
+---------------------------------------------
+
+With the rule limited to register clock pins and leaf buffers, the rounds gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - setup, hold (ns)
+     - failing items
+     - the ECO's own estimate after routing (setup, hold)
+   * - base
+     - -0.298, +0.012
+     - 5
+     - -
+   * - eco_1
+     - -0.138, +0.013
+     - 1
+     - +0.191, +0.006
+   * - eco_2
+     - -0.114, +0.052
+     - 1
+     - +0.201, +0.043
+   * - eco_3
+     - -0.145, +0.051
+     - 1
+     - -
+
+The far-load rule now put buffers ahead of 17 leaf buffers, and ``capture[55]`` came within
+0.305 ns of the mean (sign-off's clocks group on ``eco_1``, every clock pin under 76.4 ps).
+The setup path stayed: its endpoint ``control_stage[16]/D`` has 2.1 ns of delay cells ahead of
+it (``hold27944``, ``hold28690``, ``hold27945``) and 1.048 ns of hold slack at the fast corner.
+The rounds only size cells, and the sizes that they chose read 0.3 ns better on estimated
+wires than on sign-off's extraction. The first fill round read -0.271 ns on ``eco_2`` with fill.
+
+The ECO now takes out a hold buffer on a path that misses setup when the hold slack through it
+exceeds its own slow-corner delay by the hold margin (commit 298b98c). A round with it from
+``eco_2`` (scratch copy, sign-off's groups on its result) removed ``hold28690``:
+
+::
+
+   hold buffers taken off paths that miss setup: 1 (hold28690)
+   fail setup/func/slow_1p08V_125C: -0.012428 ns (at least 0), u_correlator.previous[33]$_DFF_PN0_/Q to u_correlator.acc_write_data[78]$_DFFE_PN0P_/D; 2 of 21859 endpoints miss, by 0.02157 ns in all
+   PASS  clocks       16 of 16 items passed, 219 s
+   figures: period_ns=8.33 setup_slack_ns=-0.012428 hold_slack_ns=0.051291
+
+The run was stopped again in its first fill round, and ``make signoff`` started once more in the
+same clone at commit 298b98c, so that every ECO round runs with both fixes from the base.
