@@ -8,12 +8,12 @@ tones. The phase error is decimated per tone, and each decimated A/B pair is cro
 over 16 lags for the host's cross-spectra. The block is one flat level with ten SRAM macros. A
 sky130hd reference is synthesized from the same RTL with its own wrappers and is never placed.
 
-![routed layout](runs/layout_r14.png)
+![routed layout](runs/layout_r15.png)
 
-The picture is the routed base layout of run r14 (commit 89db5a6), the first one with the spare
-cells of release 1.1 (red, one box for each of the 59 clusters), before its ECO rounds and
-without the fill. Release 1.0.1's layout is `runs/layout_final.png` (run r11, which run r12
-repeated byte for byte).
+The picture is the routed base layout of run r15 (commit a984973), the candidate layout of
+release 1.1 with its spare cells (red, one box for each of the 59 clusters), before its ECO
+rounds and without the fill. Release 1.0.1's layout is `runs/layout_final.png` (run r11, which
+run r12 repeated byte for byte).
 
 ## Targets and results
 
@@ -52,28 +52,30 @@ byte, and so are its figures. Records are in `runs/`.
 
 Release 1.1 is a new base layout of the frozen RTL with the same outline, pins and floorplan,
 with spare cells for metal-only changes, fill that meets the kit's density, and timing that
-holds with the fill. Its flow, checks and documents have landed; its release run (`make signoff`
-from a clean checkout of the release commit, then `--release`) has not been made. Figures come
-from development runs, named in each row.
+holds with the fill. Its flow, checks and documents have landed. Its release run, r15
+(`make signoff` in a clean clone, `runs/r15_release_run.rst`), has not reached sign-off yet:
+its ECO rounds were started again twice in the same clone after two faults of the ECO script
+were found and fixed. Figures come from the runs named in each row.
 
 | item | figure | run |
 |---|---|---|
-| spare clusters | 59 (51 on a centred 400 um lattice, 8 gap clusters), 5 with a `clk_reg` pair; 900 cells, 17,758 um2 | r14 placement |
+| spare clusters | 59 (51 on a centred 400 um lattice, 8 gap clusters), 5 with a `clk_reg` pair; 900 cells, 17,758 um2 | r14, r15 placement |
 | spare share of the standard-cell area | 1.58% at placement, 1.39% of the routed base | r14 |
 | farthest standard cell from a cluster | 232 um (rule: 250 um) | r14 routed base |
-| placed utilization with spares | 55.2% (start 53%; 54.6% without spares at global placement, r12) | r14 placement |
-| spare clock gates hung on the tree | 64, median 63 um and at most 341 um from their driver; no buffer under them | r14 clock tree |
 | spares' share of the power | 0.054 mW idle (0.89%), 0.111 mW at the workload (0.25%); ratio 13.6% with them | r14 routed base, own power check (flow's extraction) |
 | sign-off's size, structure, equiv, crossings with the spares | pass, no entry added | r14 routed base |
 | scan shift | 8 chains, 10,479 flip-flops; the 128 spare flops counted apart | r14 routed base |
-| base layout on sign-off's extraction | setup -0.640 ns, hold -0.218 ns (r12: -0.462, +0.016) | r14 |
-| ECO rounds, judged without fill | `eco_1` -0.171 / -0.041 ns, `eco_2` +0.008 / +0.048 ns; after the fill rounds `eco_3` +0.061 / +0.046 ns, `eco_4` +0.093 / +0.007 ns: slack and electrical pass | r14 |
-| density after fill, kit's deck | every rule met but TopMetal2's (the chip's); Metal2 36.21% global, the least margin | r14 `eco_2`, second fill design with its keep-out |
-| density, every 800 um window inside the die at 20 um steps | met on every layer; least Metal2 29.03% (limit 25%) | r14 `eco_2` |
+| base on sign-off's extraction | setup -0.298 ns, hold +0.012 ns (r14: -0.640, -0.218; r12: -0.462, +0.016) | r15 |
+| register read path on the base | +0.049 ns (r14: -0.640 ns) | r15 |
+| `hist_1` data inputs, hold at slow on the base | +0.523 ns (r14: -0.218 ns) | r15 |
+| ECO rounds without fill | best before the hold-buffer rule: `eco_2` -0.114 / +0.052 ns; one round with it from there: -0.012 / +0.051 ns | r15, scratch round |
+| clock pins, typical | under 76.4 ps on `eco_1`, under 84.5 ps on the base with fill (r14: 163.06 ps with fill, 153.48 ps without) | r15 |
+| port-register skew | 0.305 ns on `eco_1` (limit 0.5 ns) | r15 |
+| timing with fill, keep-out above and below for least-slack nets | setup +0.049 ns, hold +0.044 ns (r14's rounds: -0.066, +0.047) | r14 `eco_4`, trial |
+| density after fill, kit's deck | every rule met but TopMetal2's (the chip's); Metal2 35.60% global, the least margin | r14 `eco_4`, trial |
+| density, every 800 um window inside the die at 20 um steps | met on every layer; least Metal2 28.60% (limit 25%) | r14 `eco_4`, trial |
+| insertion delay and port skew with fill (`insertion-delay-fill`) | 2.715 ns latest, skew 0.283 ns | r14 `eco_4`, trial |
 | sign-off drc and lvs on the denser fill | clean; drc 2,081 s | r12's layout, second design without keep-out |
-| timing with fill, sign-off on the filled copy | not met: `eco_2` -0.258 ns, after two fill rounds `eco_4` -0.066 ns setup (one endpoint), hold +0.047 ns; one clock pin at 162.9 ps typical against 150 ps; without fill `eco_4` passes (+0.093, +0.007 ns) | r14 `make fill-rounds` |
-
-The run records are `runs/r13_spares_first_layout.rst` and `runs/r14_spares_layout.rst`.
 
 ## Status
 
@@ -103,8 +105,12 @@ Closed:
   test runs in CI; scan and power checks that count the spares apart;
 - the second fill design (`make fill`): metal in two passes down to 1 x 1 um at the kit's
   0.42 um, Metal1 over filler cells, Activ squares, TopMetal1 3.0 um from the straps, and a
-  1.0 um keep-out along clock nets and nets of least slack; the density check of every window
-  inside the die (`make fill-density`);
+  1.0 um keep-out along clock nets and nets of least slack, the latter on the layers above and
+  below as well; the density check of every window inside the die (`make fill-density`);
+- the base flow's data transition target (0.50 ns), hold repair after the global route's last
+  change, and leaf buffers for clock sinks across a memory row; the ECO's far-load rule kept out
+  of the tree, and its removal of hold buffers that block setup where hold allows;
+- the spare finder counts a spare with an input moved to the other tie net as used;
 - timing with the fill by sign-off's own timing groups on a copy of the database that holds
   the fill (`make fill-timing`), and fill rounds that repair on the filled extraction and draw
   the fill again (`make fill-rounds`);
@@ -130,28 +136,26 @@ Open:
   requirements' "about 31,000", because the combinational logic is about twice the estimate
   (specification, Size); it lies within the locked ceiling of 62,000 planned cells, and no logic
   was added or removed to move it;
-- release 1.1 itself: its release run from a clean checkout has not been made, so the new base
-  layout is not signed off, its ECO and fill rounds have not been seen to close on it, the views
-  in `views/` are release 1.0.1's (the new spare table and the models from both extractions are
-  not committed yet, so sign-off's `rebuilt` check fails until `make views-commit` on the release
-  layout), and sign-off's drc and lvs have not read the second fill design on r14's layout
-  (they passed on r12's);
-- timing with the second fill does not close on r14: after two fill rounds one setup endpoint
-  is at -0.066 ns and one clock pin at 162.9 ps (typical, limit 150 ps) on the filled copy, with
-  the grounded fill that bounds its effect; the keep-out covers the wires' own layer only, and a
-  keep-out on the layers above and below, or a rebuffer rule for clock nets in the fill rounds,
-  was not tried;
+- release 1.1 itself: run r15 has not reached sign-off. Its ECO rounds are running again with
+  the fixed ECO script, and its fill rounds, views, `signoff --record`, own checks and
+  `--release` are still to come, so the new base layout is not signed off; the views in `views/`
+  are release 1.0.1's (sign-off's `rebuilt` check fails until `make views-commit` on the release
+  layout); sign-off's drc and lvs have not read the second fill design on a release layout
+  (they passed on r12's), and drc's time on it, from which its `patience` is to be set, is not
+  measured yet;
+- timing with the second fill is not closed on a release layout: the keep-out above and below
+  the least-slack nets closed it on r14's `eco_4` (+0.049 ns), but r15's worst path read
+  -0.271 ns with fill on `eco_2` before the hold-buffer rule;
+- the register map placement: a placement region and a scripted move of the register map
+  north of the loop state row were tried and dropped (`runs/r14_spares_layout.rst`); the base
+  reaches +0.049 ns on that path with the transition target alone;
+- useful skew on the accumulator write registers was not tried;
 - sign-off's density check stays off, because TopMetal2, which is the chip's, fails TM2.c on
   the block alone; every other rule of the kit is met (r12's layout);
 - sign-off's extraction ignores fill held as `dbFill`, and fill held as a grounded net must be
   drawn as wiring in the GDS and trips its placement check on two memories, so the database
   that sign-off's layout and deck groups read holds no fill, and the fill's timing is judged on a
   copy (integration notes, Timing with the fill);
-- the flow's global-route estimate still reads some register read paths as met that sign-off
-  puts at -0.46 ns (r12's base, `u_register_bridge.access_address` to
-  `u_control_registers.access_rdata`), whose drivers the flow's repair leaves at about 1.0 ns
-  of slew; the ECO closes them by sizing. A tighter slew target for data nets and repair margins
-  set from the measured spread were not tried;
 - the clock-tree nets that the global router detours (`runs/r09_regression_study.rst`): a layer
   range for clock nets and the trunk rule ahead of the branch balance were not tried;
 - two surviving mutants with the cases tried (correlator gate enable, `req_sync` in the ack
@@ -162,7 +166,7 @@ Open:
 
 The design is signed off at release 1.0.1: runs r11 and r12 gave SIGNOFF PASS at its only
 level, and the own checks passed. The target table comes from commit f0cd667 and run r12, the
-release 1.1 table from runs r12 (fill on its layout), r13 and r14 at the commits named in their
+release 1.1 table from runs r12 (fill on its layout), r14 and r15 at the commits named in their
 records.
 
 ## Release
