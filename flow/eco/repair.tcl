@@ -103,10 +103,6 @@ foreach net [$block getNets] {
   }
 }
 
-# The incremental router must see every edit, the new clock nets included: a
-# new net that nothing touched afterwards got no route (release run, round 1).
-global_route -start_incremental
-
 # HOLD BUFFERS ON PATHS THAT MISS SETUP
 # The flow's hold repair works on estimates, and on r15's base it left 2.1 ns
 # of delay cells on the worst setup path (tone_reg to control_stage[16]),
@@ -116,7 +112,9 @@ global_route -start_incremental
 # when the hold slack through it exceeds its own delay at the slow corner,
 # which bounds its delay at every corner, by the hold margin. The paths are
 # read from a report, because the timer's path objects crashed it here
-# (sta::Path::prevArc).
+# (sta::Path::prevArc). The removal comes ahead of the incremental router,
+# which stopped on it with GRT-0703 on r15's base, and each merged net is
+# touched again once the router listens, so that it gets a new route.
 proc excess_hold_buffer {hold_margin report} {
   report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
     -format full -no_line_splits > $report
@@ -143,15 +141,32 @@ proc excess_hold_buffer {hold_margin report} {
 }
 
 set removed_hold {}
+set merged_nets {}
 while {[set name [excess_hold_buffer $hold_margin $reports/eco_hold_buffers.rpt]] ne ""} {
+  set inst [$block findInst $name]
+  set sides [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]]
   remove_buffers $name
   if {[$block findInst $name] ne "NULL"} {
     error "eco: hold buffer $name was not removed"
   }
   lappend removed_hold $name
+  lappend merged_nets {*}$sides
 }
 lappend summary "hold buffers taken off paths that miss setup: [llength $removed_hold] ($removed_hold)"
 puts [lindex $summary end]
+
+# The incremental router must see every edit, the new clock nets included: a
+# new net that nothing touched afterwards got no route (release run, round 1).
+global_route -start_incremental
+foreach net_name [lsort -unique $merged_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 
 # DRIVERS NEAR THEIR CAPACITANCE LIMIT
 # repair_design times the nets that it considers with estimated wires, which
