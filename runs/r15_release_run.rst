@@ -159,4 +159,24 @@ exceeds its own slow-corner delay by the hold margin (commit 298b98c). A round w
    figures: period_ns=8.33 setup_slack_ns=-0.012428 hold_slack_ns=0.051291
 
 The run was stopped again in its first fill round, and ``make signoff`` started once more in the
-same clone at commit 298b98c, so that every ECO round runs with both fixes from the base.
+same clone at commit 298b98c, so that every ECO round runs with both fixes from the base. Its
+first round stopped at once: the incremental router could not follow the removal on the base's
+routing.
+
+::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: repair.tcl, 152 GRT-0703
+
+The removal now comes ahead of the incremental router, and each merged net is reconnected once
+the router listens (commit 3af28a6). With it the first round took out ``hold27944`` and
+``hold28519``, rerouted 155 nets with no violation, and gave:
+
+::
+
+   rounds: eco_1 setup -0.067 hold 0.013 ns, 1 failing items
+   fail setup/func/slow_1p08V_125C: -0.066695 ns (at least 0), u_chan_input.tone_reg[6]$_DFF_PN0_/Q to u_loop_engine.control_stage[16]$_DFF_PN0_/D; 3 of 21859 endpoints miss, by 0.1615 ns in all
+
+The rounds went on from there when the session ended. Not run yet on r15: the later ECO rounds,
+the fill rounds, the views, sign-off's other groups (drc and lvs on the filled GDS among them),
+the own checks and ``--release``.
