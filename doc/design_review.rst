@@ -243,4 +243,5 @@ budgets.
      - serious
      - The ECO takes out a hold buffer on such a path when the hold slack through it exceeds
        its slow-corner delay by the hold margin.
-     - a round from r15's ``eco_2``: -0.114 to -0.012 ns, hold +0.051 ns; r15's rounds
+     - a round from r15's ``eco_2``: -0.114 to -0.012 ns, hold +0.051 ns; r15's first round
+       with the rule: -0.298 to -0.067 ns, hold +0.013 ns
