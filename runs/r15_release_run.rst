@@ -177,6 +177,14 @@ the router listens (commit 3af28a6). With it the first round took out ``hold2794
    rounds: eco_1 setup -0.067 hold 0.013 ns, 1 failing items
    fail setup/func/slow_1p08V_125C: -0.066695 ns (at least 0), u_chan_input.tone_reg[6]$_DFF_PN0_/Q to u_loop_engine.control_stage[16]$_DFF_PN0_/D; 3 of 21859 endpoints miss, by 0.1615 ns in all
 
-The rounds went on from there when the session ended. Not run yet on r15: the later ECO rounds,
+The second round took out ``hold28690`` as well:
+
+::
+
+   rounds: eco_2 setup -0.032 hold 0.051 ns, 1 failing items
+   fail setup/func/slow_1p08V_125C: -0.031678 ns (at least 0), u_correlator.previous[33]$_DFF_PN0_/Q to u_correlator.acc_write_data[84]$_DFFE_PN0P_/D; 2 of 21859 endpoints miss, by 0.0343 ns in all
+
+The worst path is now the correlator's accumulate path again. The third round was running when
+the session ended. Not run yet on r15: the later ECO rounds,
 the fill rounds, the views, sign-off's other groups (drc and lvs on the filled GDS among them),
 the own checks and ``--release``.

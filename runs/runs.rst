@@ -165,7 +165,7 @@ not produce the figure.
      - a984973, f825796, 298b98c, 3af28a6
      - GDS of the base with spares; ECO rounds started again three times in the same clone
        after faults of the ECO script; release run of 1.1 in progress
-     - -0.298 (sign-off, base), -0.067 after the first round with both ECO fixes
+     - -0.298 (sign-off, base), -0.032 after two rounds with both ECO fixes
      - -1.760 (base)
      - +0.012 fast (base)
      - 0

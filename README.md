@@ -68,7 +68,7 @@ were found and fixed. Figures come from the runs named in each row.
 | base on sign-off's extraction | setup -0.298 ns, hold +0.012 ns (r14: -0.640, -0.218; r12: -0.462, +0.016) | r15 |
 | register read path on the base | +0.049 ns (r14: -0.640 ns) | r15 |
 | `hist_1` data inputs, hold at slow on the base | +0.523 ns (r14: -0.218 ns) | r15 |
-| ECO rounds without fill | before the hold-buffer rule `eco_2` -0.114 / +0.052 ns; with it, first round from the base -0.067 / +0.013 ns (one failing item), and a round from the earlier `eco_2` -0.012 / +0.051 ns | r15, scratch round |
+| ECO rounds without fill | before the hold-buffer rule `eco_2` -0.114 / +0.052 ns; with it, rounds from the base `eco_1` -0.067 / +0.013 ns and `eco_2` -0.032 / +0.051 ns (two endpoints on the correlator's accumulate path), and a round from the earlier `eco_2` -0.012 / +0.051 ns | r15, scratch round |
 | clock pins, typical | under 76.4 ps on `eco_1`, under 84.5 ps on the base with fill (r14: 163.06 ps with fill, 153.48 ps without) | r15 |
 | port-register skew | 0.305 ns on `eco_1` (limit 0.5 ns) | r15 |
 | timing with fill, keep-out above and below for least-slack nets | setup +0.049 ns, hold +0.044 ns (r14's rounds: -0.066, +0.047) | r14 `eco_4`, trial |
