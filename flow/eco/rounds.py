@@ -1,4 +1,6 @@
 import argparse
+import glob
+import hashlib
 import json
 import os
 import subprocess
@@ -34,6 +36,11 @@ def read_judgement(variant, out):
 
 def judge(variant, threads):
     out = f"build/signoff/eco_judge_{variant}"
+    report = os.path.join(out, "report.json")
+    final = os.path.join(VARIANTS, variant, "6_final.odb")
+    if os.path.exists(report) and os.path.getmtime(report) > os.path.getmtime(final):
+        print(f"rounds: the judgement of {variant} in {out} is newer than its database and is kept", flush=True)
+        return read_judgement(variant, out)
     command = ["signoff", "run", "signoff/pn_tracker.toml", "-D", f"results={VARIANTS}/{variant}",
                "--only", "corners,parasitics," + ",".join(JUDGED), "--out", out, "-j", str(threads)]
     print("rounds:", " ".join(command), flush=True)
@@ -70,10 +77,48 @@ def hold_keepout():
     print(f"rounds: {len(held)} nets held clear of the fill", flush=True)
 
 
+# A ROUND THAT A STOPPED RUN ALREADY MADE
+# A round's variant is kept when its stamp names the same start, the same
+# parasitics and the same ECO files by content; a judge's report is kept when
+# it is newer than the variant's final database. Anything else runs again.
+# This file only drives the rounds and is left out.
+ECO_FILES = ["flow/config.mk", "flow/eco.mk", "flow/layer_rc.tcl", "flow/load_split.tcl"] + \
+    sorted(glob.glob("flow/eco/*.tcl"))
+STAMP = "eco_round.sha256"
+
+
+def file_sum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def round_stamp(current, parasitics):
+    spefs = [os.path.join(parasitics, f"{corner}.spef") for corner in ("slow_1p08V_125C", "fast_1p32V_m40C")]
+    lines = [f"from {current} {file_sum(os.path.join(VARIANTS, current, '6_final.odb'))}"]
+    lines += [f"{os.path.basename(path)} {file_sum(path)}" for path in spefs]
+    lines += [f"{path} {file_sum(path)}" for path in ECO_FILES]
+    return "".join(line + "\n" for line in lines)
+
+
 def eco_round(current, variant, parasitics, threads):
+    stamp = round_stamp(current, parasitics)
+    stamp_path = os.path.join(VARIANTS, variant, STAMP)
+    final = os.path.join(VARIANTS, variant, "6_final.odb")
+    if os.path.exists(stamp_path) and os.path.exists(final):
+        with open(stamp_path) as text:
+            if text.read() == stamp:
+                print(f"rounds: {variant} is kept, its start, parasitics and ECO files are unchanged", flush=True)
+                return
+    if os.path.exists(stamp_path):
+        os.remove(stamp_path)
     subprocess.run(["make", "eco", f"ECO_FROM={current}", f"ECO_VARIANT={variant}", f"ECO_THREADS={threads}",
                     f"ECO_SPEF_SLOW={parasitics}/slow_1p08V_125C.spef",
                     f"ECO_SPEF_FAST={parasitics}/fast_1p32V_m40C.spef"], check=True)
+    with open(stamp_path, "w") as out:
+        out.write(stamp)
 
 
 def link_final(final):
