@@ -316,6 +316,126 @@ foreach net [$block getNets] {
 lappend summary "clock nets with far loads rebuffered: $far_nets"
 puts [lindex $summary end]
 
+# USEFUL SKEW ON CAPTURE REGISTERS
+# On r15's eco_2 with its fill, the correlator's accumulate path
+# (previous[33] to acc_write_data[84]) missed setup by 0.048 ns, while the
+# capture registers had at least 0.235 ns of hold slack at the fast corner and
+# 5.59 ns of setup slack from their outputs (to the accumulator memories'
+# A_DIN), on sign-off's extraction. Sizing on that path read +0.175 ns on the
+# estimate and -0.030 ns once routed (r15, eco_3): the touched nets lose their
+# extraction and are timed on shorter estimates. A later clock at the capture
+# register gains without touching the path. The registers whose data input
+# misses setup on the extraction, grouped by leaf net, get a buffer between
+# that net and their clock pins, placed at their centre. A register goes back
+# to its leaf net unless, with the later clock, each of its inputs keeps the
+# hold margin (hold and removal, both corners) and each of its outputs the
+# setup margin; a buffer left without registers is taken out again.
+set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
+proc skew_register {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+# worst hold slack over the inputs and worst setup slack over the outputs
+proc register_room {inst} {
+  set hold_room 1e9
+  set setup_room 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal]} {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $hold_room} {
+        set hold_room $slack
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $setup_room} {
+        set setup_room $slack
+      }
+    }
+  }
+  return [list $hold_room $setup_room]
+}
+
+# The endpoints are read first: the timer's path ends do not outlive the
+# next property query (signal 11 in Properties::getProperty).
+set skew_ends {}
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 \
+               -endpoint_path_count 1] {
+  lappend skew_ends [get_cells -of_objects [get_property $end endpoint]]
+}
+set skew_groups [dict create]
+foreach cell $skew_ends {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_iterm [$inst findITerm CLK]
+  if {![skew_register $inst] || $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net_name [[$clock_iterm getNet] getName]
+  if {![dict exists $skew_groups $net_name] || [lsearch -exact [dict get $skew_groups $net_name] [$inst getName]] < 0} {
+    dict lappend skew_groups $net_name [$inst getName]
+  }
+}
+
+set skew_buffers {}
+set skew_registers {}
+set skew_index 0
+dict for {net_name names} $skew_groups {
+  while {[$block findInst "eco_skew_$skew_index"] ne "NULL"} {
+    incr skew_index
+  }
+  set name "eco_skew_$skew_index"
+  set sum_x 0
+  set sum_y 0
+  foreach register $names {
+    lassign [[$block findInst $register] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $skew_master $name]
+  set out_net [odb::dbNet_create $block "${name}_out"]
+  $out_net setSigType CLOCK
+  connect_pin [get_nets $net_name] [get_pins "$name/A"]
+  connect_pin [get_nets "${name}_out"] [get_pins "$name/X"]
+  foreach register $names {
+    set pin [get_pins "$register/CLK"]
+    disconnect_pin [get_nets $net_name] $pin
+    connect_pin [get_nets "${name}_out"] $pin
+  }
+  $buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+  $buffer setPlacementStatus PLACED
+  set added [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  set kept 0
+  foreach register $names {
+    lassign [register_room [$block findInst $register]] hold_room setup_room
+    if {$hold_room < $hold_margin || $setup_room < $setup_margin} {
+      set pin [get_pins "$register/CLK"]
+      disconnect_pin [get_nets "${name}_out"] $pin
+      connect_pin [get_nets $net_name] $pin
+      puts [format "eco: %s keeps its clock, with %.3f ns more it would leave hold %.3f, outputs %.3f ns" \
+              $register $added $hold_room $setup_room]
+    } else {
+      incr kept
+      lappend skew_registers $register
+      puts [format "eco: %s clocked %.3f ns later by %s (hold %.3f, outputs %.3f ns)" \
+              $register $added $name $hold_room $setup_room]
+    }
+  }
+  if {$kept == 0} {
+    disconnect_pin [get_nets $net_name] [get_pins "$name/A"]
+    disconnect_pin [get_nets "${name}_out"] [get_pins "$name/X"]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+  } else {
+    lappend skew_buffers $name
+  }
+}
+lappend summary "registers given a later clock: [llength $skew_registers] behind [llength $skew_buffers] buffers ($skew_buffers)"
+puts [lindex $summary end]
+
 # REPAIR
 repair_design -verbose
 # Buffering is left out of the setup repair. New buffers are timed at the spot
