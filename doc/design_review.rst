@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, from the requirements and the plan alone. Each
 finding was worked as a concrete case by reading and arithmetic. No flow or simulation was run
 for the review itself. A second review of the plan added four cases (S1 to S4), and the review
-of the plan for release 1.1 (spare cells and fill) five more (U1 to U5). Rows F1 to F9 are
+of the plan for release 1.1 (spare cells and fill) five more (U1 to U5). Rows F1 to F10 are
 faults that the development runs of release 1.1 showed (r14 and its trials), worked the same
 way before the next layout. The table keeps
 the failing case, its severity, the fix, and the test or run that covers it. Run names are the
@@ -245,3 +245,14 @@ budgets.
        its slow-corner delay by the hold margin.
      - a round from r15's ``eco_2``: -0.114 to -0.012 ns, hold +0.051 ns; r15's first round
        with the rule: -0.298 to -0.067 ns, hold +0.013 ns
+   * - F10
+     - The ECO's sizing on the correlator's accumulate path (``previous[33]`` to
+       ``acc_write_data``) read +0.175 ns on its own estimate and -0.030 ns on sign-off's
+       extraction of the routed result (r15, third round): nets that the repair touches are
+       timed on the placement estimate, which is shorter than the routed long nets.
+     - serious
+     - Useful skew in the ECO: a register whose data input misses setup on the extraction gets
+       a later clock through a buffer of its own leaf net, kept only where each of its inputs
+       keeps the hold margin at both corners and each output the setup margin.
+     - a round from r15's ``eco_2`` with the filled extraction (+0.015 ns, -0.004 ns with fill);
+       r15's fourth rounds (``eco_2`` +0.026 ns, hold +0.051 ns)

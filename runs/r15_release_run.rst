@@ -185,6 +185,83 @@ The second round took out ``hold28690`` as well:
    fail setup/func/slow_1p08V_125C: -0.031678 ns (at least 0), u_correlator.previous[33]$_DFF_PN0_/Q to u_correlator.acc_write_data[84]$_DFFE_PN0P_/D; 2 of 21859 endpoints miss, by 0.0343 ns in all
 
 The worst path is now the correlator's accumulate path again. The third round was running when
-the session ended. Not run yet on r15: the later ECO rounds,
-the fill rounds, the views, sign-off's other groups (drc and lvs on the filled GDS among them),
-the own checks and ``--release``.
+the session ended, which stopped the run.
+
+Third rounds resumed, and the sizing that did not hold
+------------------------------------------------------
+
+The rounds now keep a round whose start, parasitics and ECO files are unchanged by content, and
+a judgement newer than its database (commit 9338837). ``eco_1`` and ``eco_2`` were made at commit
+3af28a6, whose ECO files are those of 9338837; their stamps were written with the same function
+from the databases and extractions in the clone, and ``make signoff`` resumed at the third
+round:
+
+::
+
+   rounds: eco_2 is kept, its start, parasitics and ECO files are unchanged
+   rounds: eco_2 setup -0.032 hold 0.051 ns, 1 failing items
+   rounds: eco_3 setup -0.030 hold 0.050 ns, 1 failing items
+   rounds: the layout for sign-off is eco_2
+   rounds: eco_2+fill setup -0.048 hold 0.044 ns, 1 failing items
+
+The third round resized two cells and swapped pins on six, and read +0.175 ns on its own
+estimate; sign-off's extraction of the result read -0.030 ns on the same path
+(``previous[33]`` to ``acc_write_data[78]``), whose cells and loads were within a femtofarad
+of ``eco_2``'s. The nets that a repair touches lose their extraction and are timed on the
+placement estimate, which for the long nets of this path (73 to 94 fF on sign-off's extraction)
+is shorter. With the fill the path missed by 0.048 ns, 0.016 ns more than without: the keep-out
+above and below held the fill's cost to a sixth of r14's. The first fill round had started the
+same sizing when the run was stopped.
+
+The capture side had room. On ``eco_2`` (sign-off's extraction, scratch timing session), the
+128 ``acc_write_data`` registers had at least 0.235 ns of hold slack at their data inputs at
+the fast corner and at least 5.59 ns of setup slack from their outputs, which go to the
+accumulator memories' ``A_DIN``. The ECO now gives a register whose data input misses setup a
+later clock through a buffer of its own leaf net, and keeps it there only where every input
+keeps the hold margin (0.05 ns, both corners, removal included) and every output the setup
+margin (0.15 ns) with the later clock (commit 0b6244b). A round with it from ``eco_2`` and the
+filled extraction (scratch copy ``eco_s``, sign-off's groups):
+
+::
+
+   registers given a later clock: 4 behind 4 buffers (eco_skew_0 eco_skew_1 eco_skew_2 eco_skew_3)
+   eco_s:      setup +0.015 hold +0.052 ns, 0 failing items
+   eco_s+fill: setup -0.004 hold +0.052 ns, 1 failing item (acc_write_data[95], not among the four)
+   PASS  clocks       16 of 16 items passed
+
+Each buffer added 0.10 to 0.12 ns at the slow corner.
+
+Fourth start of the rounds, with useful skew
+--------------------------------------------
+
+The first fill round was stopped, the fill of ``eco_2`` and its held nets deleted, and ``make
+signoff`` started again in the clone at commit 0b6244b. The base's judgement was kept; every
+ECO round ran again, since its ECO files had changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - setup, hold (ns)
+     - failing items
+     - registers given a later clock
+     - the ECO's estimate (setup)
+   * - base
+     - -0.298, +0.012
+     - 5
+     - -
+     - -
+   * - eco_1
+     - -0.072, +0.013
+     - 1
+     - 12 behind 7 buffers
+     - +0.075
+   * - eco_2
+     - +0.026, +0.051
+     - 0
+     - 1 behind 1 buffer
+     - +0.184
+
+``eco_1`` also took out ``hold27944`` and ``hold28519``, upsized ``_133652_`` and put buffers ahead
+of 17 far leaf buffers.
+
