@@ -265,3 +265,91 @@ ECO round ran again, since its ECO files had changed.
 ``eco_1`` also took out ``hold27944`` and ``hold28519``, upsized ``_133652_`` and put buffers ahead
 of 17 far leaf buffers.
 
+
+Fill rounds
+-----------
+
+The rounds stopped at ``eco_2``, with nothing failing, and the fill rounds timed it with its fill
+and repaired on the filled extraction (``build/signoff/fill_rounds.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - without fill: setup, hold (ns)
+     - with fill: setup, hold (ns)
+     - failing with fill
+     - registers given a later clock
+   * - eco_2
+     - +0.026, +0.051
+     - -0.007, +0.044
+     - 1 (``access_rdata[28]``)
+     - -
+   * - eco_4
+     - -0.015, +0.052
+     - -0.031, +0.050
+     - 1 (``acc_write_data[84]``)
+     - 2 behind 2 buffers (``access_rdata[28]``, ``acc_write_data[85]``)
+   * - eco_5
+     - +0.034, +0.052
+     - +0.019, +0.050
+     - 0
+     - 4 behind 3 buffers (``acc_write_data[84]`` a second time, ``[81]``, ``[82]``, ``[78]``)
+
+The fill rounds' variants are ``eco_4`` and ``eco_5``, because the third start's ``eco_3`` was
+still in the clone; it is not used. ``eco_4`` also resized or moved four cells and
+read +0.156 ns on its own estimate, but without fill its worst path went from +0.026 ns
+(``eco_2``) to -0.015 ns at ``acc_write_data[84]``: the sizing on estimates again did not hold. ``eco_5`` only gave later clocks (three buffers, 18 nets rerouted),
+and ``acc_write_data[84]`` is now 0.24 ns later than its leaf, with 0.067 ns of hold slack left
+at the fast corner on the ECO's timing. The fill held 3,990, 4,010 and 4,058 nets clear in the
+three drawings.
+
+With fill, ``eco_5`` passes every timing group of sign-off (``make fill-timing``): corners,
+parasitics, slack, clocks, electrical, sdc, constrained and exceptions. Clock pins under
+84.4 ps (typical), port-register skew 0.314 ns, latest mean arrival 2.056 ns at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eco_5``, worst slack (ns)
+     - func slow
+     - func typical
+     - func fast
+     - shift slow
+     - shift typical
+     - shift fast
+   * - setup, without fill
+     - +0.034
+     - +3.174
+     - +3.458
+     - +2.972
+     - +5.019
+     - +6.192
+   * - setup, with fill
+     - +0.019
+     - +3.165
+     - +3.452
+     - +2.762
+     - +4.894
+     - +6.117
+   * - hold, without fill
+     - +0.111
+     - +0.100
+     - +0.052
+     - +0.111
+     - +0.100
+     - +0.052
+   * - hold, with fill
+     - +0.125
+     - +0.113
+     - +0.050
+     - +0.125
+     - +0.113
+     - +0.050
+
+The first start of the fill rounds after the fourth start of the ECO rounds was stopped at
+02:24 by a script of this session that was to stop the run just before ``signoff --record``
+(so that the views could be committed first): it matched the command line of make's recipe
+shell, which names that command. ``eco_4``'s partial folders and the held-net list were deleted,
+and ``make signoff`` resumed with the fill rounds; ``eco_2``'s fill was not drawn again, and its
+timing with fill read the same.

@@ -1,5 +1,10 @@
 include = ["signoff/pn_tracker.limits.toml", "signoff/pn_tracker.power.toml"]
 design = "design.json"
+# Every tool's time-out twice the default. drc on release 1.1's filled GDS took 1,749 s (run r15,
+# sign-off's drc alone at -j 4 beside the views), and r12's drc of 2,702 s passed within the
+# default, so the default exceeds 2,702 s; twice it leaves at least three times the measured time
+# for a drc that shares the machine with the other groups.
+patience = 2
 
 # The layout is the post-route ECO variant, written from the base variant's routed database.
 [vars]

@@ -10,10 +10,10 @@ sky130hd reference is synthesized from the same RTL with its own wrappers and is
 
 ![routed layout](runs/layout_r15.png)
 
-The picture is the routed base layout of run r15 (commit a984973), the candidate layout of
-release 1.1 with its spare cells (red, one box for each of the 59 clusters), before its ECO
-rounds and without the fill. Release 1.0.1's layout is `runs/layout_final.png` (run r11, which
-run r12 repeated byte for byte).
+The picture is the routed layout of run r15's `eco_5` (base stages at commit a984973, ECO and
+fill rounds at commit 0b6244b), the layout of release 1.1, with its spare cells (red, one box
+for each of the 59 clusters), drawn without the fill. Release 1.0.1's layout is
+`runs/layout_final.png` (run r11, which run r12 repeated byte for byte).
 
 ## Targets and results
 
