@@ -905,6 +905,34 @@ clock gate hangs on that net. The flow now gives such sinks a leaf buffer of the
 near side (``post_cts.tcl``, LEAVES ACROSS A MACRO). The fill rounds repair data paths only, so a
 clock pin must meet its limit from the tree.
 
+Release 1.1's layout (run r15, ``runs/r15_release_run.rst``) closes with the fill. Its fill rounds
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - without fill: setup, hold (ns)
+     - with fill: setup, hold (ns)
+   * - ``eco_2`` (last round without fill)
+     - +0.026, +0.051
+     - -0.007, +0.044
+   * - ``eco_4`` (first fill round)
+     - -0.015, +0.052
+     - -0.031, +0.050
+   * - ``eco_5`` (second fill round, released)
+     - +0.034, +0.052
+     - +0.019, +0.050
+
+On ``eco_5`` the fill costs setup 0.015 ns (``func``, slow), against 0.16 ns on r14's rounds
+before the keep-out above and below. Every clock pin stays under 84.4 ps (typical) with the
+fill and the port-register skew is 0.314 ns. The accumulate path of the correlator closes with
+useful skew: the ECO clocks 15 of its write registers 0.10 to 0.24 ns later than their leaves,
+and one register read register (``u_control_registers.access_rdata[28]``) 0.10 ns later, where
+their hold (0.067 ns left at the least, on the ECO's timing) and the setup of the paths that they
+launch (over 5.5 ns) allow it. None of them is a port register, so no port's budget changes, and
+the views carry the later clocks.
+
 Repeatable GDS
 ~~~~~~~~~~~~~~
 

@@ -1,6 +1,264 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 of ``pn_tracker`` is the commit that holds these notes. It is a new layout of the frozen RTL (commit
+a36561c) with the outline, pins and floorplan of release 1.0.1, spare cells for metal-only
+changes, fill that meets the kit's density rules, and timing that holds with the fill. Run r15
+laid it out with ``make signoff`` in a clean clone (``runs/r15_release_run.rst``): the base
+stages at commit a984973, the ECO rounds and fill rounds at commit 0b6244b, whose flow files
+are those of the release commit. ``signoff run signoff/pn_tracker.toml --record`` gave SIGNOFF PASS (30 groups; frozen,
+levels, faults and record not applicable) at commit 7a84301, which holds the views of the run,
+and every own check passed. ``signoff run signoff/pn_tracker.toml --release`` at commit 2d110f1,
+which adds the record (``runs/signoff.csv``), gave SIGNOFF PASS with nothing open: 31 groups
+passed, frozen, levels and faults not applicable, ``rebuilt`` 22 of 22, ``record`` 17 of 17
+(``build/signoff/release_1_1`` of r15).
+
+What changed, and why:
+
+- **Spare cells.** 59 clusters (51 on a centred 400 um lattice and 8 in the gaps), 900 cells
+  and 17,758 um2, inserted after global placement, with their inputs tied and their outputs
+  open; five clusters carry a ``clk_reg`` pair. Every standard cell lies within 250 um of a
+  cluster. The spare clock gates are hung on the tree after it is built. The spare table
+  ``views/pn_tracker_spares.csv`` lists every spare of the layout, and
+  ``scripts/find_spares.py`` finds the free ones nearest to a point or a net (integration
+  notes, Spare cells).
+- **Fill that meets the kit's density.** Metal fill in two passes down to 1 x 1 um, Metal1 over
+  the filler cells, Activ squares outside the cells and TopMetal1 clear of the straps. Every
+  rule of the kit's density deck is met but TM2.c, on TopMetal2, which is the chip's layer
+  (table below). Every 800 um window inside the die, at a 20 um step, meets the window limits.
+- **Timing with the fill.** The fill keeps 1.0 um from clock wires and from the wires of nets
+  with less than 0.5 ns of setup slack, and keeps the footprints of the latter clear on the
+  layers above and below as well, grown to twice the oxide between the layers. Sign-off's own
+  timing groups time a copy of the database that holds the fill (``make fill-timing``), and
+  fill rounds repair on that extraction and draw the fill again (``make fill-rounds``). The
+  nets that one drawing kept clear stay clear in the next.
+- **Base flow.** A data transition target of 0.50 ns for the flow's repair (the register read
+  path went from -0.640 ns on r14's base to +0.049 ns on r15's), hold repair after the global
+  route's last change (the ``hist_1`` memory inputs went from -0.218 to +0.523 ns at slow), and
+  a leaf buffer of their own for clock sinks across a memory row from their leaf driver (clock
+  pins under 84.4 ps typical with the fill, against 162.9 ps on r14).
+- **ECO rounds.** The rule for clock nets with far loads buffers only register clock pins and
+  leaf buffers; a hold buffer on a path that misses setup is taken out where the hold slack
+  through it exceeds its delay by the margin; and a register whose data input misses setup is
+  given a later clock through a buffer of its own leaf net where its hold and its outputs'
+  setup keep their margins (useful skew). On r15, 15 of the correlator's accumulate registers
+  (three of them twice) and one register read register are clocked 0.10 to 0.24 ns later than
+  their leaves. A round that a
+  stopped run already made is kept when its inputs are unchanged by content.
+- **Own checks.** ``insertion-delay-fill`` holds insertion delay and port-register skew with
+  the fill. The spare finder counts a spare with an input moved to the other tie net as used.
+- **drc's patience.** Sign-off's drc on the final filled GDS took 1,749 s alone (``-j 4``,
+  beside the views) and reported 2,162 s within the record run and 822 s within the release run.
+  r12's 2,702 s had passed within the default time-out, so ``patience = 2`` doubles every
+  tool's time-out to at least three times the longest of these.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views of the ``eco`` variant (r15's ``eco_5``) to ``build/views/eco``,
+and the small ones are committed in ``views/``, the spare table ``pn_tracker_spares.csv`` for
+the first time. ``check_views`` passed 127 items, ``make check-liberty`` compared 14,432 figures
+within 10 ps or 1%, and ``make check-sdc`` found the 1,056 port figures within 0.051 ps (r15).
+The large views of r15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``pn_tracker.gds``
+     - 128,489,032
+     - ``509422fdbb706b877551b7f14deef49f205e97f10917de97621a48e11fcf5d7c``
+   * - ``pn_tracker.v``
+     - 8,924,765
+     - ``f89aec43967a50eb62b3a140f81e4812c9298b2feb67ebb964b2c1c410a7ab0e``
+   * - ``pn_tracker.pg.v``
+     - 18,026,218
+     - ``a9e8b664b3c86efbdbaf21a1a90e39b58e6686e17d3b2b188f4e49d913fd5e3a``
+   * - ``pn_tracker_slow.spef``
+     - 73,481,976
+     - ``e3d00b465239d2198a80b999eea44a1e48d5b6d801c8104e037dfa7347012acc``
+   * - ``pn_tracker_typ.spef``
+     - 73,499,656
+     - ``5330273e73800f02bd3a597a4a005fae61ecd8f9fb5969cb05dc69b90db8daa0``
+   * - ``pn_tracker_fast.spef``
+     - 73,532,614
+     - ``1ee8331dfdde275006073613278714eff05c3f0ef18daa3ed0b9f15b9ce9c204``
+   * - ``pn_tracker_slow_fill.spef``
+     - 68,994,542
+     - ``11918393d0a85c32e4803281aebd8fc47a6bc1e0941613046ee9cce203980f8f``
+   * - ``pn_tracker_typ_fill.spef``
+     - 69,010,209
+     - ``24fbd19bee0bc1cf4cfbcd78c8087f96f148612f2d6d5923fd7ad9b7efa3aa1a``
+   * - ``pn_tracker_fast_fill.spef``
+     - 69,041,945
+     - ``df515d6fef50fab593c3c1383dc99c93f15a4716c19d3dbe8550002759c00f3a``
+
+The GDS holds 121,124 filler cells and the fill (Activ 9,993 shapes, Metal1 91,614, Metal2
+143,124, Metal3 111,356, Metal4 175,497, Metal5 187,826, TopMetal1 13,514). ``make views-repeat`` built the fill and the views a second time from the same database: 31 files with equal sizes and sums.
+
+Spare cells
+~~~~~~~~~~~
+
+``views/pn_tracker_spares.csv`` lists 900 spare cells in 59 clusters. Each cluster holds one
+each of ``a21oi_1``, ``buf_1``, ``buf_4``, ``inv_1``, ``inv_4``, ``mux2_1``, ``nand2_1``,
+``nor2_1``, ``o21ai_1`` and ``xor2_1``, its ``tiehi`` and ``tielo``, and a spare clock gate
+(``slgcp_1``) with two scan flops (``sdfrbp_1``) on ``clk_core``; five clusters carry a second
+gate and two flops on ``clk_reg``. In the table every spare's inputs are on its own cluster's tie nets; the ECO rounds
+insert cells of their own and use no spare.
+
+Density after fill
+~~~~~~~~~~~~~~~~~~
+
+Global densities (%) of r15's final layout before and after fill, from ``make fill-density``,
+with the kit's density deck on the filled GDS and our check of every 800 um window inside the
+die at a 20 um step (12,284 windows a layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global minimum
+     - before
+     - after
+     - least window after (limit 25)
+     - kit's deck
+   * - Activ
+     - 35
+     - 33.13
+     - 36.20
+     - 34.53
+     - met
+   * - GatPoly
+     - 15
+     - 21.69
+     - 21.69
+     - 18.00 (deck's windows)
+     - met
+   * - Metal1
+     - 35
+     - 28.23
+     - 46.93
+     - 43.37
+     - met
+   * - Metal2
+     - 35
+     - 16.08
+     - 35.78
+     - 28.81
+     - met
+   * - Metal3
+     - 35
+     - 19.77
+     - 37.85
+     - 30.49
+     - met
+   * - Metal4
+     - 35
+     - 13.49
+     - 48.48
+     - 44.77
+     - met
+   * - Metal5
+     - 35
+     - 12.14
+     - 51.94
+     - 46.60
+     - met
+   * - TopMetal1
+     - 25
+     - 9.27
+     - 41.97
+     - 37.11 (deck's windows)
+     - met
+   * - TopMetal2
+     - 25
+     - 0
+     - 0
+     - 0
+     - TM2.c (the chip's layer)
+
+Metal2 has the least margin, 0.78 points over its global minimum.
+
+Timing with and without the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack (ns) of the released layout (r15's ``eco_5``) at every corner and mode, on
+sign-off's extraction without fill (``signoff --record``, r15) and with the fill (``make fill-timing``,
+sign-off's timing groups on the filled copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ns)
+     - func slow
+     - func typical
+     - func fast
+     - shift slow
+     - shift typical
+     - shift fast
+   * - setup, without fill
+     - +0.034
+     - +3.174
+     - +3.458
+     - +2.972
+     - +5.019
+     - +6.192
+   * - setup, with fill
+     - +0.019
+     - +3.165
+     - +3.452
+     - +2.762
+     - +4.894
+     - +6.117
+   * - hold, without fill
+     - +0.111
+     - +0.100
+     - +0.052
+     - +0.111
+     - +0.100
+     - +0.052
+   * - hold, with fill
+     - +0.125
+     - +0.113
+     - +0.050
+     - +0.125
+     - +0.113
+     - +0.050
+
+With the fill, every clock pin stays under 84.4 ps (typical), the port-register skew is
+0.314 ns and the latest mean arrival 2.056 ns at slow; the own check
+``insertion-delay-fill`` gives 2.676 ns of insertion delay with the fill (2.595 ns without, limit 3.0 ns).
+
+Known limits
+~~~~~~~~~~~~
+
+- The planned size is about 48,500 cells without buffers and ties against the requirements'
+  "about 31,000", within the locked ceiling.
+- Sign-off's density check stays off, because TopMetal2, the chip's layer, fails TM2.c on the
+  block alone; every other rule of the kit's density deck is met.
+- Sign-off's layout and deck groups read a database without fill, since its extraction ignores
+  fill held as ``dbFill``; the fill's timing is judged on a copy that holds it as a grounded
+  net, which bounds a floating fill's coupling from above.
+- Metal5 and TopMetal1 fill lies over the memories. The kit's memory datasheets say only that
+  the memories use metal up to Metal4, and their LEF leaves Metal5 and above free (integration
+  notes, Fill and density).
+- The ECO's sizing reads better on its estimates than on sign-off's extraction, by up to
+  0.2 ns on the correlator's accumulate path, so closure on r15 rests on the useful skew of
+  its rounds; setup with fill is +0.019 ns.
+- The timing models hold the signed-off clock slew and have no table over it. The typical
+  models and the reset arcs are not compared by ``make check-liberty``. A top must set the
+  block instance's derate to 1.0, since the models already carry the block's 5%.
+- ``make check-sdc`` needs root for its mount namespace.
+- The SRAM macros are black boxes to DRC and LVS, as the kit ships them.
+- Two mutants survive with the cases tried (verification plan).
+
+Tools and kits are those of release 1.0.1. Every figure of this release comes from run r15.
+
 Release 1.0.1
 -------------
 

@@ -353,3 +353,109 @@ The first start of the fill rounds after the fourth start of the ECO rounds was 
 shell, which names that command. ``eco_4``'s partial folders and the held-net list were deleted,
 and ``make signoff`` resumed with the fill rounds; ``eco_2``'s fill was not drawn again, and its
 timing with fill read the same.
+
+Density of the final fill
+-------------------------
+
+``make fill-density`` on ``eco_5``'s fill (the one that the views and sign-off read): the kit's
+density deck misses TM2.c alone (TopMetal2, the chip's layer), and every 800 um window inside the
+die at a 20 um step meets the window limits (12,284 windows a layer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global minimum (%)
+     - before fill
+     - after fill
+     - least window after, any offset
+   * - Activ
+     - 35
+     - 33.13
+     - 36.20
+     - 34.53
+   * - GatPoly
+     - 15
+     - 21.69
+     - 21.69
+     - 18.00 (deck's windows)
+   * - Metal1
+     - 35
+     - 28.23
+     - 46.93
+     - 43.37
+   * - Metal2
+     - 35
+     - 16.08
+     - 35.78
+     - 28.81
+   * - Metal3
+     - 35
+     - 19.77
+     - 37.85
+     - 30.49
+   * - Metal4
+     - 35
+     - 13.49
+     - 48.48
+     - 44.77
+   * - Metal5
+     - 35
+     - 12.14
+     - 51.94
+     - 46.60
+   * - TopMetal1
+     - 25
+     - 9.27
+     - 41.97
+     - 37.11 (deck's windows)
+
+Views, sign-off record and own checks
+-------------------------------------
+
+``make views`` (at commit 0b6244b, inside ``make signoff``) passed ``check_liberty`` (14,432
+figures within 10 ps or 1%), ``check_sdc_views`` (1,056 ports, worst 0.051 ps) and
+``check_views`` (127 items). The GDS holds 121,124 filler cells and 732,924 fill shapes.
+
+A script of this session stopped ``make signoff`` when its ``signoff --record`` started
+(04:25:50), because the views committed at that point were release 1.0.1's and sign-off's
+``rebuilt`` check compares them with the fresh build (it had just failed 0 of 20). The small views
+were committed (``make views-commit``, commit 7a84301), the clone pulled, and the record run and
+the own checks started by hand with the Makefile's own commands::
+
+   signoff run signoff/pn_tracker.toml --record --out build/signoff/pn_tracker -j 8
+   make own-checks
+
+::
+
+   PASS  rebuilt      22 of 22 items passed, 1 s
+   PASS  lvs          11 of 11 items passed, 782 s
+   PASS  drc          3 of 3 items passed, 2162 s
+   SIGNOFF PASS pn_tracker: 30 passed; not applicable: frozen, levels, faults, record
+   scan-sim: PASS 8 chains, 10479 flops, every chain shifts through in exactly its length, every flop on a chain but 128 spares and 8 synchronizer stages
+   reset-xcheck: PASS synthesized: control outputs known and reg_rdata 0 outside reg_ack after 16-cycle resets (17 s)
+   reset-xcheck: PASS final: control outputs known and reg_rdata 0 outside reg_ack after 16-cycle resets (10 s)
+   insertion-delay: PASS clk_core insertion delay 2.595 ns, limit 3.000 ns
+   insertion-delay-fill: PASS clk_core insertion delay 2.676 ns, limit 3.000 ns
+   power-ratio: PASS idle 6.016 mW over workload 44.160 mW is 13.6%, limit 15%, spares included
+   power-ratio: spares with their pin load and buffers idle 0.054 mW (0.89%), workload 0.111 mW (0.25%)
+   current-density: PASS every layer and via within DCCURRENTDENSITY, worst at 25% of its limit
+   pending: 0 open rows of the project's own checks in signoff/pending
+
+Sign-off's drc on the final filled GDS took 1,749 s alone (``--only drc -j 4``, beside the views)
+and 2,162 s within the record run. r12's drc of 2,702 s had passed within the default time-out,
+so the configuration now sets ``patience = 2``.
+
+Release run
+-----------
+
+``runs/signoff.csv`` from the record run was committed (2d110f1), the clone pulled, and
+``signoff run signoff/pn_tracker.toml --release --out build/signoff/release_1_1 -j 8`` gave::
+
+   PASS  rebuilt      22 of 22 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 822 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pn_tracker: 31 passed; not applicable: frozen, levels, faults
+
+``make views-repeat``, beside the record run, gave ``views-repeat: PASS, 31 files with equal sums
+in both builds``.

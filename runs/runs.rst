@@ -162,14 +162,15 @@ not produce the figure.
      - 1.28 (base)
      - ``r14_spares_layout.rst``
    * - r15
-     - a984973, f825796, 298b98c, 3af28a6
-     - GDS of the base with spares; ECO rounds started again three times in the same clone
-       after faults of the ECO script; release run of 1.1 in progress
-     - -0.298 (sign-off, base), -0.032 after two rounds with both ECO fixes
+     - a984973 (base), 0b6244b (ECO and fill rounds), 7a84301 (sign-off)
+     - GDS of the base with spares; ECO rounds started four times in the same clone after faults
+       of the ECO script; two rounds with useful skew, two fill rounds; views; release run of 1.1
+     - -0.298 (sign-off, base), +0.026 after two rounds, +0.034 after the fill rounds; +0.019
+       with fill
      - -1.760 (base)
-     - +0.012 fast (base)
+     - +0.012 fast (base), +0.050 fast with fill
      - 0
-     - 0 (router)
+     - 0 (router), 0 (sign-off's drc on the filled GDS)
      - 1.30 (base)
      - ``r15_release_run.rst``
 

@@ -17,65 +17,66 @@ for each of the 59 clusters), drawn without the fill. Release 1.0.1's layout is
 
 ## Targets and results
 
-The design is signed off at release 1.0.1. Release 1.1 is in preparation (section Release 1.1
-below) and is not signed off yet. Figures in this table come from run r12, `make signoff` from a clean checkout (frozen RTL of commit a36561c,
-flow, ECO rounds and views of commit a7405e7): the flow to GDS, ECO rounds judged on sign-off's
-extraction, the fill, the hand-off views, every group of the `signoff` command with `--record`,
-and the own checks. r12 repeated r11 (release 1.0): its base and ECO databases are r11's byte for
-byte, and so are its figures. Records are in `runs/`.
+The design is signed off at release 1.1. Figures in this table come from run r15,
+`make signoff` in a clean clone (frozen RTL of commit a36561c; base stages at commit a984973,
+ECO and fill rounds at commit 0b6244b, views, `signoff --record` and the own checks at commit
+7a84301, whose flow files are those of 0b6244b): the flow to GDS, ECO rounds judged on
+sign-off's extraction, fill rounds judged on sign-off's timing of the filled database, the
+hand-off views, every group of the `signoff` command with `--record`, and the own checks. The
+run's records are in `runs/`, release 1.0.1's figures (run r12) in `doc/release.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | +0.059 ns (func slow); +3.21 ns typical, +3.43 ns fast | r12 sign-off |
-| hold, slow, typical and fast, both modes | slack at least 0 | +0.016 ns fast, +0.042 ns typical, +0.077 ns slow (both modes) | r12 sign-off |
-| shift mode setup at 40 ns | slack at least 0 | +3.181 ns | r12 sign-off |
-| tone update interval at 128 tones | 128 cycles | 128 | r12 sign-off bench |
-| pair interval at decimation 16 | 16 cycles | 16 | r12 sign-off bench |
-| starting utilization | 53% | 53.0% in the fixed core | r12 floorplan |
-| outline | 1.6 to 1, die at most 3.761 mm2 | 1.60; core 2424.48 x 1515.78 um, die 2444.64 x 1538.46 um (3.761 mm2) | r12 sign-off |
-| clk_core insertion delay | at most 3.0 ns | 2.585 ns | r12 own check |
-| port-register skew, clk_core | at most 0.5 ns | 0.352 ns (mean arrival 2.027 ns at slow) | r12 sign-off |
-| clock-pin slew, typical | at most 150 ps | 120 ps | r12 sign-off |
-| slew, capacitance, fanout | Liberty limits | met at every corner; worst SRAM input slew 0.120 ns against 0.595 ns | r12 sign-off |
-| idle to full-load standard-cell power | at most 15% | 13.6% (5.91 over 43.46 mW) | r12 own check |
-| static IR drop per rail | at most 3% | 0.073% (0.87 mV) | r12 sign-off |
-| DC current density | technology LEF | worst element at 20% | r12 own check |
-| LVS | clean, no waiver | clean | r12 sign-off |
-| DRC | clean, no waiver | clean on the filled GDS (sign-off deck, 2,702 s) | r12 sign-off |
-| metal density (kit rules) | 35% global on Metal1 to Metal5, windows 25% | not met with release 1.0.1's fill: 12 rules, Metal1 to Metal5 at 23.0 to 32.3% global (met by release 1.1's fill on the same layout, below) | r12 `make fill-density` |
-| fill coupling (bound, grounded fill) | slack at least 0 | setup +0.030 ns (func slow), hold +0.015 ns (fast) with release 1.0.1's fill | r12, the coupling bound that `make fill-timing` has replaced |
-| equivalence, final netlist to synthesis and RTL | proved | proved (10,489 registers, 2,804 macro inputs) | r12 sign-off |
-| antennas | none | 0 | r12 sign-off |
-| cells | about 31,000 (62,000 ceiling) | 48,545 without buffers and ties (100,172 synthesized) | r12 synthesis |
+| clk_core setup, slow corner, extracted, 5% OCV | slack at least 0 at 8.33 ns | +0.034 ns (func slow); +3.17 ns typical, +3.46 ns fast; with the fill +0.019 ns | r15 sign-off; with fill `make fill-timing` |
+| hold, slow, typical and fast, both modes | slack at least 0 | +0.052 ns fast, +0.100 ns typical, +0.111 ns slow (both modes); with the fill +0.050 ns fast | r15 sign-off; with fill `make fill-timing` |
+| shift mode setup at 40 ns | slack at least 0 | +2.972 ns (+2.762 ns with the fill) | r15 sign-off |
+| tone update interval at 128 tones | 128 cycles | 128 | r15 sign-off bench |
+| pair interval at decimation 16 | 16 cycles | 16 | r15 sign-off bench |
+| starting utilization | 53% | 53.0% in the fixed core | r15 floorplan |
+| outline | 1.6 to 1, die at most 3.761 mm2 | 1.60; core 2424.48 x 1515.78 um, die 2444.64 x 1538.46 um (3.761 mm2) | r15 sign-off |
+| clk_core insertion delay | at most 3.0 ns | 2.595 ns; 2.676 ns with the fill | r15 own checks |
+| port-register skew, clk_core | at most 0.5 ns | 0.305 ns (mean arrival 1.995 ns at slow); 0.314 ns with the fill | r15 sign-off; with fill `make fill-timing` |
+| clock-pin slew, typical | at most 150 ps | 76.4 ps; 84.4 ps with the fill | r15 sign-off; with fill `make fill-timing` |
+| slew, capacitance, fanout | Liberty limits | met at every corner; the worst slew at typical is an SRAM address input, 0.061 ns against 0.476 ns | r15 sign-off |
+| idle to full-load standard-cell power | at most 15% | 13.6% (6.016 over 44.160 mW, the 900 spares included) | r15 own check |
+| static IR drop per rail | at most 3% | 0.084% (1.01 mV) | r15 sign-off |
+| DC current density | technology LEF | worst element at 25% | r15 own check |
+| LVS | clean, no waiver | clean | r15 sign-off |
+| DRC | clean, no waiver | clean on the filled GDS (sign-off deck, 2,162 s) | r15 sign-off |
+| metal density (kit rules) | 35% global on Activ and Metal1 to Metal5, 25% on TopMetal1, windows 25% | met by every rule but TM2.c (TopMetal2, the chip's layer); Metal2 35.78% global, the least margin; every 800 um window inside the die at 20 um steps met (least Metal2 28.81%) | r15 `make fill-density` |
+| equivalence, final netlist to synthesis and RTL | proved | proved (10,489 registers, 2,804 macro inputs) | r15 sign-off |
+| antennas | none | 0 | r15 sign-off |
+| cells | about 31,000 (62,000 ceiling) | 48,542 without buffers and ties (100,172 synthesized) | r15 synthesis |
 
 ## Release 1.1
 
-Release 1.1 is a new base layout of the frozen RTL with the same outline, pins and floorplan,
-with spare cells for metal-only changes, fill that meets the kit's density, and timing that
-holds with the fill. Its flow, checks and documents have landed. Its release run, r15
-(`make signoff` in a clean clone, `runs/r15_release_run.rst`), has not reached sign-off yet:
-its ECO rounds were started again twice in the same clone after two faults of the ECO script
-were found and fixed. Figures come from the runs named in each row.
+Release 1.1 is a new layout of the frozen RTL with the same outline, pins and floorplan, with
+spare cells for metal-only changes, fill that meets the kit's density, and timing that holds
+with the fill. Its release run is r15 (`make signoff` in a clean clone,
+`runs/r15_release_run.rst`). Its ECO rounds were started again three times in the same clone
+after faults of the ECO script were found and fixed, and the last start, with useful skew in the
+ECO, closed without fill after two rounds and with the fill after two fill rounds.
+`signoff --record` gave SIGNOFF PASS (30 groups; frozen, levels, faults and record not
+applicable), and the own checks passed. `signoff run signoff/pn_tracker.toml --release` on r15's layout at commit 2d110f1 gave SIGNOFF PASS with nothing open (31 groups; frozen, levels and faults not applicable; rebuilt 22 of 22, record 17 of 17). The release notes are in
+`doc/release.rst`.
 
 | item | figure | run |
 |---|---|---|
-| spare clusters | 59 (51 on a centred 400 um lattice, 8 gap clusters), 5 with a `clk_reg` pair; 900 cells, 17,758 um2 | r14, r15 placement |
-| spare share of the standard-cell area | 1.58% at placement, 1.39% of the routed base | r14 |
-| farthest standard cell from a cluster | 232 um (rule: 250 um) | r14 routed base |
-| spares' share of the power | 0.054 mW idle (0.89%), 0.111 mW at the workload (0.25%); ratio 13.6% with them | r14 routed base, own power check (flow's extraction) |
-| sign-off's size, structure, equiv, crossings with the spares | pass, no entry added | r14 routed base |
-| scan shift | 8 chains, 10,479 flip-flops; the 128 spare flops counted apart | r14 routed base |
+| spare clusters | 59 (51 on a centred 400 um lattice, 8 gap clusters), 5 with a `clk_reg` pair; 900 cells | r15 spare table (`views/pn_tracker_spares.csv`) |
 | base on sign-off's extraction | setup -0.298 ns, hold +0.012 ns (r14: -0.640, -0.218; r12: -0.462, +0.016) | r15 |
 | register read path on the base | +0.049 ns (r14: -0.640 ns) | r15 |
 | `hist_1` data inputs, hold at slow on the base | +0.523 ns (r14: -0.218 ns) | r15 |
-| ECO rounds without fill | before the hold-buffer rule `eco_2` -0.114 / +0.052 ns; with it, rounds from the base `eco_1` -0.067 / +0.013 ns and `eco_2` -0.032 / +0.051 ns (two endpoints on the correlator's accumulate path), and a round from the earlier `eco_2` -0.012 / +0.051 ns | r15, scratch round |
-| clock pins, typical | under 76.4 ps on `eco_1`, under 84.5 ps on the base with fill (r14: 163.06 ps with fill, 153.48 ps without) | r15 |
-| port-register skew | 0.305 ns on `eco_1` (limit 0.5 ns) | r15 |
-| timing with fill, keep-out above and below for least-slack nets | setup +0.049 ns, hold +0.044 ns (r14's rounds: -0.066, +0.047) | r14 `eco_4`, trial |
-| density after fill, kit's deck | every rule met but TopMetal2's (the chip's); Metal2 35.60% global, the least margin | r14 `eco_4`, trial |
-| density, every 800 um window inside the die at 20 um steps | met on every layer; least Metal2 28.60% (limit 25%) | r14 `eco_4`, trial |
-| insertion delay and port skew with fill (`insertion-delay-fill`) | 2.715 ns latest, skew 0.283 ns | r14 `eco_4`, trial |
-| sign-off drc and lvs on the denser fill | clean; drc 2,081 s | r12's layout, second design without keep-out |
+| ECO rounds without fill | `eco_1` -0.072 / +0.013 ns, `eco_2` +0.026 / +0.051 ns, nothing failing | r15 |
+| fill rounds, with fill | `eco_2` -0.007 / +0.044 ns, `eco_4` -0.031 / +0.050 ns, `eco_5` +0.019 / +0.050 ns, nothing failing | r15 |
+| released layout `eco_5` without fill | +0.034 / +0.052 ns | r15 sign-off |
+| useful skew | 15 correlator accumulate registers and one register read register clocked 0.10 to 0.24 ns later than their leaves | r15 ECO rounds |
+| clock pins, typical | 76.4 ps without fill, 84.4 ps with it (r14: 163.06 ps with fill) | r15 |
+| port-register skew | 0.305 ns without fill, 0.314 ns with it (limit 0.5 ns) | r15 |
+| insertion delay | 2.595 ns without fill, 2.676 ns with it (limit 3.0 ns) | r15 own checks |
+| density after fill, kit's deck | every rule met but TopMetal2's (the chip's); Metal2 35.78% global, the least margin | r15 `make fill-density` |
+| density, every 800 um window inside the die at 20 um steps | met on every layer; least Metal2 28.81% (limit 25%) | r15 `make fill-density` |
+| sign-off drc and lvs on the filled GDS | clean; drc 1,749 s alone at -j 4, 2,162 s within `--record`, 822 s within `--release` | r15 |
+| hand-off views | rebuilt 22 of 22; `check_liberty` 14,432 figures, `check_sdc_views` 1,056 ports, `check_views` 127 items passed; `make views-repeat` 31 files with equal sums | r15 |
 
 ## Status
 
@@ -109,7 +110,9 @@ Closed:
   below as well; the density check of every window inside the die (`make fill-density`);
 - the base flow's data transition target (0.50 ns), hold repair after the global route's last
   change, and leaf buffers for clock sinks across a memory row; the ECO's far-load rule kept out
-  of the tree, and its removal of hold buffers that block setup where hold allows;
+  of the tree, its removal of hold buffers that block setup where hold allows, and useful skew
+  on capture registers whose data input misses setup where hold and their outputs allow; ECO
+  rounds that a stopped run already made are kept when their inputs are unchanged by content;
 - the spare finder counts a spare with an input moved to the other tie net as used;
 - timing with the fill by sign-off's own timing groups on a copy of the database that holds
   the fill (`make fill-timing`), and fill rounds that repair on the filled extraction and draw
@@ -123,11 +126,15 @@ Closed:
   and corner with the port budgets as numbers, checked without the sign-off installation
   (`make check-sdc`); a netlist that keeps the antenna diodes; SPEF and GDS that repeat byte for
   byte (`make views-repeat`);
-- `make signoff` from a clean checkout, twice with the same result (runs r11 and r12,
-  `runs/r11_make_signoff.rst`, `runs/r12_release_1_0_1.rst`): SIGNOFF PASS on every group of the
-  command with `--record` (`runs/signoff.csv`), and every own check passed: scan shift through
-  8 chains of 10,479 flip-flops, four-state reset on both netlists, insertion delay, power ratio
-  and current density; `signoff/pending` is empty;
+- `make signoff` from a clean checkout, twice with the same result for release 1.0.1 (runs r11
+  and r12, `runs/r11_make_signoff.rst`, `runs/r12_release_1_0_1.rst`), and for release 1.1 in
+  run r15 (`runs/r15_release_run.rst`): SIGNOFF PASS on every group of the command with
+  `--record` (`runs/signoff.csv`, r15), and every own check passed: scan shift through 8 chains
+  of 10,479 flip-flops, four-state reset on both netlists, insertion delay with and without the
+  fill, power ratio and current density; `signoff/pending` is empty;
+- timing with the second fill on the release layout: every timing group of sign-off passes on
+  r15's filled copy (setup +0.019 ns, hold +0.050 ns, clock pins under 84.4 ps); drc's
+  `patience` is set from its time on that fill;
 - the r08 to r09 regression at global routing, separated into its two changes
   (`runs/r09_regression_study.rst`).
 
@@ -136,22 +143,16 @@ Open:
   requirements' "about 31,000", because the combinational logic is about twice the estimate
   (specification, Size); it lies within the locked ceiling of 62,000 planned cells, and no logic
   was added or removed to move it;
-- release 1.1 itself: run r15 has not reached sign-off. Its ECO rounds are running again with
-  the fixed ECO script, and its fill rounds, views, `signoff --record`, own checks and
-  `--release` are still to come, so the new base layout is not signed off; the views in `views/`
-  are release 1.0.1's (sign-off's `rebuilt` check fails until `make views-commit` on the release
-  layout); sign-off's drc and lvs have not read the second fill design on a release layout
-  (they passed on r12's), and drc's time on it, from which its `patience` is to be set, is not
-  measured yet;
-- timing with the second fill is not closed on a release layout: the keep-out above and below
-  the least-slack nets closed it on r14's `eco_4` (+0.049 ns), but r15's worst path read
-  -0.271 ns with fill on `eco_2` before the hold-buffer rule;
 - the register map placement: a placement region and a scripted move of the register map
   north of the loop state row were tried and dropped (`runs/r14_spares_layout.rst`); the base
   reaches +0.049 ns on that path with the transition target alone;
-- useful skew on the accumulator write registers was not tried;
 - sign-off's density check stays off, because TopMetal2, which is the chip's, fails TM2.c on
-  the block alone; every other rule of the kit is met (r12's layout);
+  the block alone; every other rule of the kit is met (r15's layout);
+- the ECO's sizing reads better on its estimates than on sign-off's extraction, by up to 0.2 ns
+  on the correlator's accumulate path (r15's third rounds and `eco_4`), so the release layout
+  closes on useful skew; its setup margin with the fill is +0.019 ns;
+- `post_cts.tcl` repeats the wide-net split's centroid and buffer block (the release run's tree
+  used that file as it is), and the spare finder's tie-high pin rule repeats the insertion rule;
 - sign-off's extraction ignores fill held as `dbFill`, and fill held as a grounded net must be
   drawn as wiring in the GDS and trips its placement check on two memories, so the database
   that sign-off's layout and deck groups read holds no fill, and the fill's timing is judged on a
@@ -164,22 +165,27 @@ Open:
   the reset arcs are not compared by `make check-liberty`, and its clock-to-output reference
   shares its tool with the model writer at every load but 20 fF (`doc/integration.rst`).
 
-The design is signed off at release 1.0.1: runs r11 and r12 gave SIGNOFF PASS at its only
-level, and the own checks passed. The target table comes from commit f0cd667 and run r12, the
-release 1.1 table from runs r12 (fill on its layout), r14 and r15 at the commits named in their
-records.
+The design is signed off at release 1.1: run r15 gave SIGNOFF PASS with `--record` and with
+`--release`, and the own checks passed. The target table and the release 1.1 table come from run
+r15 at the commits named above; release 1.0.1's figures (run r12) are in `doc/release.rst`.
 
 ## Release
 
-Release 1.0.1 is commit f0cd667. It keeps release 1.0's layout and changes the hand-off views:
-derated early and late Liberty tables, plain SDCs, fill in the GDS, the antenna diodes in the
-netlist and views that repeat byte for byte, and it fixes the GAIN write cycle in the interface
-document. `signoff run signoff/pn_tracker.toml --release` on run r12's layout at that commit gave
-SIGNOFF PASS with nothing open (31 groups, rebuilt 21 of 21, record 17 of 17). The release
-notes (`doc/release.rst`) list what changed, the views with their sizes and SHA-256 sums, the
-density after fill and the known limits.
+Release 1.1 is the commit that holds these notes; `signoff run signoff/pn_tracker.toml
+--release` gave SIGNOFF PASS with nothing open on run r15's layout at commit 2d110f1 (31 groups,
+rebuilt 22 of 22, record 17 of 17), whose flow, views and configuration it holds unchanged. It is a new layout of the frozen RTL with spare cells, fill that meets the kit's
+density rules but TopMetal2's, and timing that holds with the fill; the release notes
+(`doc/release.rst`) list what changed, the views with their sizes and SHA-256 sums, the spare
+table, the density after fill, timing with and without the fill, and the known limits.
 
-Release 1.0 is commit 35b904a (run r11), whose notes are kept below those of 1.0.1.
+Release 1.0.1 is commit f0cd667. It kept release 1.0's layout and changed the hand-off views:
+derated early and late Liberty tables, plain SDCs, fill in the GDS, the antenna diodes in the
+netlist and views that repeat byte for byte, and it fixed the GAIN write cycle in the interface
+document. `signoff run signoff/pn_tracker.toml --release` on run r12's layout at that commit gave
+SIGNOFF PASS with nothing open (31 groups, rebuilt 21 of 21, record 17 of 17).
+
+Release 1.0 is commit 35b904a (run r11). The notes of all three releases are in
+`doc/release.rst`.
 
 ## Tools
 
