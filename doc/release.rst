@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of ``pn_tracker`` is the commit that holds these notes. It is a new layout of the frozen RTL (commit
+Release 1.1 of ``pn_tracker`` is commit f0dce83. It is a new layout of the frozen RTL (commit
 a36561c) with the outline, pins and floorplan of release 1.0.1, spare cells for metal-only
 changes, fill that meets the kit's density rules, and timing that holds with the fill. Run r15
 laid it out with ``make signoff`` in a clean clone (``runs/r15_release_run.rst``): the base
@@ -14,7 +14,9 @@ levels, faults and record not applicable) at commit 7a84301, which holds the vie
 and every own check passed. ``signoff run signoff/pn_tracker.toml --release`` at commit 2d110f1,
 which adds the record (``runs/signoff.csv``), gave SIGNOFF PASS with nothing open: 31 groups
 passed, frozen, levels and faults not applicable, ``rebuilt`` 22 of 22, ``record`` 17 of 17
-(``build/signoff/release_1_1`` of r15).
+(``build/signoff/release_1_1`` of r15). At commit f0dce83, which adds these notes to the same flow,
+views and configuration, ``--release`` gave the same verdict (``build/signoff/release_1_1_final``
+of r15), and CI (``.ci/run`` with an empty HOME) passed.
 
 What changed, and why:
 

@@ -459,3 +459,8 @@ Release run
 
 ``make views-repeat``, beside the record run, gave ``views-repeat: PASS, 31 files with equal sums
 in both builds``.
+
+With the documents committed (f0dce83), ``--release`` ran again at that commit
+(``--out build/signoff/release_1_1_final``) and gave ``SIGNOFF PASS pn_tracker: 31 passed; not
+applicable: frozen, levels, faults``, with ``rebuilt`` 22 of 22 and ``record`` 17 of 17. Release
+1.1 is commit f0dce83.

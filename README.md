@@ -171,9 +171,10 @@ r15 at the commits named above; release 1.0.1's figures (run r12) are in `doc/re
 
 ## Release
 
-Release 1.1 is the commit that holds these notes; `signoff run signoff/pn_tracker.toml
---release` gave SIGNOFF PASS with nothing open on run r15's layout at commit 2d110f1 (31 groups,
-rebuilt 22 of 22, record 17 of 17), whose flow, views and configuration it holds unchanged. It is a new layout of the frozen RTL with spare cells, fill that meets the kit's
+Release 1.1 is commit f0dce83. `signoff run signoff/pn_tracker.toml --release` on run r15's
+layout at that commit gave SIGNOFF PASS with nothing open (31 groups; frozen, levels and faults
+not applicable; rebuilt 22 of 22, record 17 of 17), as it had at commit 2d110f1, which holds the
+same flow, views and configuration. Later commits change documents only. It is a new layout of the frozen RTL with spare cells, fill that meets the kit's
 density rules but TopMetal2's, and timing that holds with the fill; the release notes
 (`doc/release.rst`) list what changed, the views with their sizes and SHA-256 sums, the spare
 table, the density after fill, timing with and without the fill, and the known limits.
