@@ -61,29 +61,53 @@ ci-reference: sky130-synth
 # sign-off's own extraction of the database before it, until slack and
 # electrical pass, a round gains nothing or ECO_ROUNDS have run. Then the
 # fill, which goes into the GDS alone and is timed by sign-off on a copy of
-# the database, the hand-off views, which sign-off compares with the committed
-# ones, the sign-off command on every group and our own checks. The own checks run even
-# when the command fails, so that every miss is listed at once.
+# the database, and the checks of the result: the hand-off views, which
+# sign-off compares with the committed ones, the density checks, the sign-off
+# command on every group and our own checks. Every check runs even when one
+# before it fails, so that every miss is listed at once.
 ECO_ROUNDS = 3
 ECO_ROUNDS_RECORD = build/signoff/eco_rounds.txt
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb flow/eco.mk $(wildcard flow/eco/*.tcl flow/eco/*.py) flow/layer_rc.tcl \
 	flow/load_split.tcl
 
-.PHONY: eco-rounds
+.PHONY: eco-rounds signoff-checks
 
 eco-rounds: $(ECO_ROUNDS_RECORD)
 
 $(ECO_ROUNDS_RECORD): $(ECO_INPUTS)
 	$(PYTHON) flow/eco/rounds.py --rounds $(ECO_ROUNDS) --threads $(THREADS)
 
-signoff: gds sky130-synth
+signoff: run-name gds sky130-synth
 	$(MAKE) eco-rounds
 	$(MAKE) fill-rounds; \
 	status=$$?; \
-	$(MAKE) views || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pn_tracker -j $(THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-checks || status=1; \
 	exit $$status
+
+signoff-checks:
+	$(MAKE) -j1 views || exit 1; \
+	status=0; \
+	$(MAKE) -j1 fill-density || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pn_tracker -j $(THREADS) || status=1; \
+	$(MAKE) -j1 own-checks || status=1; \
+	exit $$status
+
+# RUN NAME
+# A run of make signoff or make release-1-2 is named on its command line
+# (RUN=r18), as in the table of runs. The name is kept in the build folder,
+# where the hand-off SDCs read it, and is written again only when it changes.
+RUN_FILE = $(FLOW_WORK)/run.txt
+
+.PHONY: run-name
+
+run-name:
+	if [ -n "$(RUN)" ]; then \
+		mkdir -p $(FLOW_WORK); \
+		if [ "$$(cat $(RUN_FILE) 2>/dev/null)" != "$(RUN)" ]; then echo "$(RUN)" > $(RUN_FILE); fi; \
+	elif [ ! -s $(RUN_FILE) ]; then \
+		echo "run-name: name the run on the command line, as in make signoff RUN=r18"; exit 1; \
+	fi
+	echo "run-name: $$(cat $(RUN_FILE))"
 
 # FILL ROUNDS
 # The fill is drawn on the final routing and sign-off times a copy of the

@@ -113,11 +113,15 @@ endif
 
 # DENSITY
 # Our figures for the table in the integration notes, before and after fill,
-# and the kit's own density deck on the filled GDS. The deck exits with 1 when
-# a rule is missed, which is accepted only together with its list of rules.
+# and the kit's own density deck on the filled GDS. Every density rule of the
+# kit must hold on the filled GDS but TM2.c, the global minimum on TopMetal2,
+# which the block leaves to the chip's grid and fill. The deck and our table
+# of the filled GDS therefore fail on any other missed rule.
 # The deck's windows start at the GDS's lower left corner, but the chip's
 # windows fall over the block at any offset, so every window inside the die
 # at a 20 um step is held to the same limits, and any miss stops the target.
+FILL_DENSITY_EXEMPT = --exempt TM2.c
+
 fill-density: $(FILL_DIR)/density_unfilled.csv $(FILL_DIR)/density_filled.csv $(FILL_DIR)/density_deck/rules.txt \
 	$(FILL_DIR)/window_density.csv
 
@@ -126,24 +130,46 @@ $(FILL_DIR)/density_unfilled.csv: $(FILL_RESULTS)/6_final.gds flow/fill/density.
 	$(FILL_PYTHON) flow/fill/density.py --gds $< --top pn_tracker --drc-rules $(FILL_DRC_RULES) --out $@
 
 $(FILL_DIR)/density_filled.csv: $(FILL_DIR)/pn_tracker.gds flow/fill/density.py
-	$(FILL_PYTHON) flow/fill/density.py --gds $< --top pn_tracker --drc-rules $(FILL_DRC_RULES) --out $@
+	$(FILL_PYTHON) flow/fill/density.py --gds $< --top pn_tracker --drc-rules $(FILL_DRC_RULES) \
+		--check $(FILL_DENSITY_EXEMPT) --out $@.new
+	mv $@.new $@
 
 $(FILL_DIR)/window_density.csv: $(FILL_DIR)/pn_tracker.gds flow/fill/window_density.py
 	set -o pipefail; $(FILL_PYTHON) flow/fill/window_density.py --gds $< --top pn_tracker --drc-rules $(FILL_DRC_RULES) \
 		--tile-um 20 --threads $(FILL_JOBS) --out $@.new 2>&1 | tee $(FILL_DIR)/window_density.log
 	mv $@.new $@
 
-$(FILL_DIR)/density_deck/rules.txt: $(FILL_DIR)/pn_tracker.gds
+$(FILL_DIR)/density_deck/rules.txt: $(FILL_DIR)/pn_tracker.gds flow/fill/deck_rules.py
 	rm -rf $(FILL_DIR)/density_deck
 	mkdir -p $(FILL_DIR)/density_deck
 	python3 $(FILL_KLAYOUT)/drc/run_drc.py --path=$(abspath $<) --topcell=pn_tracker --density_only \
 		--density_thr=2 --run_dir=$(abspath $(FILL_DIR)/density_deck) > $(FILL_DIR)/density_deck/run.log 2>&1; \
-		status=$$?; \
-		if [ $$status -eq 0 ]; then echo "no rule missed" > $@; \
-		elif grep -q "Violated rules are" $(FILL_DIR)/density_deck/run.log; then \
-			grep -o "Violated rules are.*" $(FILL_DIR)/density_deck/run.log > $@; \
-		else tail -20 $(FILL_DIR)/density_deck/run.log; exit 1; fi
-	cat $@
+		$(PYTHON) flow/fill/deck_rules.py --log $(FILL_DIR)/density_deck/run.log --status $$? \
+		$(FILL_DENSITY_EXEMPT) --out $@.new
+	mv $@.new $@
+
+# The same checks on the unfilled GDS, which misses the global minimum on
+# several layers, must fail: the deck's step, our table and the windows.
+FILL_DENSITY_FAULT_DIR = build/fill/density_fault
+
+.PHONY: fill-density-fault
+
+fill-density-fault: $(FILL_RESULTS)/6_final.gds
+	rm -rf $(FILL_DENSITY_FAULT_DIR)
+	mkdir -p $(FILL_DENSITY_FAULT_DIR)
+	cp $< $(FILL_DENSITY_FAULT_DIR)/pn_tracker.gds
+	set -o pipefail; for part in "density_filled.csv:density: FAIL [A-Z]" \
+		"density_deck/rules.txt:deck_rules: FAIL the deck lists" \
+		"window_density.csv:window_density: FAIL [A-Za-z0-9]* [0-9]* windows under"; do \
+		file=$${part%%:*}; line=$${part#*:}; \
+		if $(MAKE) FILL_DIR=$(FILL_DENSITY_FAULT_DIR) -o $(FILL_DENSITY_FAULT_DIR)/pn_tracker.gds \
+			$(FILL_DENSITY_FAULT_DIR)/$$file 2>&1 | tee $(FILL_DENSITY_FAULT_DIR)/$${file%%/*}.log; then \
+			echo "fill-density-fault: FAIL, $$file passed on the unfilled GDS"; exit 1; \
+		elif ! grep -q "$$line" $(FILL_DENSITY_FAULT_DIR)/$${file%%/*}.log; then \
+			echo "fill-density-fault: FAIL, $$file stopped without naming a missed rule"; exit 1; \
+		fi; \
+	done; \
+	echo "fill-density-fault: PASS, every density check failed on the unfilled GDS"
 
 # TIMING WITH THE FILL
 # Sign-off extracts the database, which holds no fill, and its extraction

@@ -248,8 +248,9 @@ liberty-top: $(foreach corner,$(VIEWS_CHECKED_CORNERS),$(VIEWS_DIR)/pn_tracker_f
 # The flow's SDCs place the port budgets with the sign-off helper, which the
 # top does not have. The views carry one SDC for each mode and corner, with the
 # budgets as numbers. The clock arrivals come from a session that reads the flow's SDC on the routed
-# database as sign-off does. VIEWS_RUN names the sign-off run of the layout.
-VIEWS_RUN = r12
+# database as sign-off does. Their header names the run that built the layout,
+# from the run file in the layout's build folder (make run-name).
+VIEWS_RUN_FILE = $(abspath $(VIEWS_RESULTS)/../../../../run.txt)
 VIEWS_HELPER = /opt/signoff/sdc.tcl
 VIEWS_CONSTRAINTS = $(VIEWS_DIR)/constraints
 VIEWS_BUDGETS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),pn_tracker_$(mode)_$(corner).sdc))
@@ -257,6 +258,9 @@ VIEWS_SMALL += $(VIEWS_BUDGETS)
 
 $(VIEWS_CONSTRAINTS) $(VIEWS_CONSTRAINTS)/empty:
 	mkdir -p $@
+
+$(VIEWS_RUN_FILE):
+	@echo "views: $@ is missing; name the run that built the layout with make run-name RUN=NAME"; exit 1
 
 # A session without the sign-off installation. The helper's folder is covered
 # by an empty one in a mount namespace of the session's own, and the
@@ -296,9 +300,9 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 define views_sdc_mode
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pn_tracker_$(1)_$(corner).sdc) &: \
 		flow/constraints/pn_tracker_$(1).sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CONSTRAINTS)/offsets_$(1)_$(corner).tsv) \
-		flow/views/sdc_numeric.py flow/views/stamp.py | $(VIEWS_DIR)
+		flow/views/sdc_numeric.py flow/views/stamp.py $(VIEWS_RUN_FILE) | $(VIEWS_DIR)
 	$(PYTHON) flow/views/sdc_numeric.py --sdc flow/constraints/pn_tracker_$(1).sdc --helper $(VIEWS_HELPER) \
-		--layout "run $(VIEWS_RUN), layout variant $(VIEWS_SOURCE)" \
+		--layout "run $$$$(cat $(VIEWS_RUN_FILE)), layout variant $(VIEWS_SOURCE)" \
 		$(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_CONSTRAINTS)/offsets_$(1)_$(corner).tsv \
 			$(VIEWS_CONSTRAINTS)/offsets_$(1)_$(corner).tsv.sdc $(VIEWS_DIR)/pn_tracker_$(1)_$(corner).sdc.new)
 	$(VIEWS_STAMP) --generator "flow/views/sdc_numeric.py from flow/constraints/pn_tracker_$(1).sdc" \

@@ -18,9 +18,10 @@ odb = "$results/6_final.odb"
 gds = "build/fill/eco/pn_tracker.gds"
 
 # DECKS
-# The kit's density rules stay off. TopMetal2 is left to the chip, so TM2.c fails on the block
-# alone, and after fill Activ and Metal1 to TopMetal1 still miss their global minimum (table in
-# the integration notes, section Fill and density).
+# The kit's density rules run in make fill-density, not here. The deck cannot leave out TM2.c,
+# the global minimum on TopMetal2, which stays empty in the block because it belongs to the chip.
+# make fill-density fails on any other rule that the deck or our table of the filled GDS
+# reports, and make signoff runs it.
 [decks]
 density = false
 

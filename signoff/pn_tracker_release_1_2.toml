@@ -19,8 +19,9 @@ odb = "$results/6_final.odb"
 gds = "build/fill/release_1_2/pn_tracker.gds"
 
 # DECKS
-# The kit's density rules stay off, for the reasons of release 1.1's configuration: TopMetal2 is
-# left to the chip, and Activ and Metal1 to TopMetal1 miss their global minimum after fill.
+# The kit's density rules run in make fill-density on this release's fill, as for release 1.1,
+# because the deck cannot leave out TM2.c on TopMetal2, which belongs to the chip. make
+# release-1-2 runs it, and it fails on any other rule.
 [decks]
 density = false
 

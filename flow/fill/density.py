@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--drc-rules", required=True, help="the kit's sg13g2_tech_default.json")
     parser.add_argument("--out", required=True, help="CSV of the figures")
+    parser.add_argument("--check", action="store_true", help="exit with 1 when a rule is missed")
+    parser.add_argument("--exempt", action="append", default=[], help="a rule that --check leaves out")
     args = parser.parse_args()
 
     start = time.time()
@@ -93,10 +95,24 @@ def main():
         for name, rule, kind, side, limit, overall, least, greatest, result in rows:
             out.write(f"{name},{rule},{kind},{side},{100 * limit:.1f},{100 * overall:.2f},"
                       f"{100 * least:.2f},{100 * greatest:.2f},{result}\n")
-    failed = sum(1 for row in rows if row[-1] != "pass")
-    print(f"density: {len(boxes)} windows of {rules['MFil_h_w']} um, {failed} of {len(rows)} rules missed, "
+    missed = [row for row in rows if row[-1] != "pass"]
+    print(f"density: {len(boxes)} windows of {rules['MFil_h_w']} um, {len(missed)} of {len(rows)} rules missed, "
           f"{time.time() - start:.0f} s")
-    return 0
+    if not args.check:
+        return 0
+
+    unknown = sorted(set(args.exempt) - {row[1] for row in rows})
+    if unknown:
+        print(f"density: FAIL exempt rules that the table lacks: {', '.join(unknown)}")
+        return 1
+    failing = [row for row in missed if row[1] not in args.exempt]
+    for name, rule, kind, side, limit, overall, least, greatest, result in failing:
+        value = overall if kind == "global" else (least if side == "min" else greatest)
+        print(f"density: FAIL {rule} ({name}, {kind} {side}) {100 * value:.2f}% against {100 * limit:.1f}%")
+    exempt = [row[1] for row in missed if row[1] in args.exempt]
+    print(f"density: {'FAIL' if failing else 'PASS'}, {len(failing)} rules missed"
+          + (f", exempt and missed: {', '.join(exempt)}" if exempt else ""))
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":
