@@ -143,11 +143,12 @@ release-1-2-splice-fault: $(RELEASE_1_2_WORK)/2_scratch.def
 
 # RELEASE 1.2 FROM A CLEAN CHECKOUT
 # Release 1.1's layout first, as make signoff builds it, whose database is the
-# change's start. Release 1.1's checks then run beside the change, its fill
-# and mask comparison, its views, the sign-off command with --record on
-# release 1.2's configuration and its own checks, each on six threads. Every
-# step after the layout runs even when an earlier one fails, so that every
-# miss is listed at once.
+# change's start. Release 1.1's checks then run beside the change, and the
+# change's density, fill timing, mask comparison and views run side by side
+# once its fill is drawn. The sign-off command with --record on release 1.2's
+# configuration and its own checks follow, on six threads. Every step after
+# the layout runs even when an earlier one fails, so that every miss is listed
+# at once.
 RELEASE_1_2_CHECK_THREADS = 6
 
 .PHONY: release-1-2 release-1-2-change
@@ -161,9 +162,9 @@ release-1-2: run-name gds sky130-synth
 
 release-1-2-change:
 	$(MAKE) -j1 release-1-2-source release-1-2-synth release-1-2-layout release-1-2-splice-fault || exit 1; \
+	$(MAKE) -j1 fill $(RELEASE_1_2_FILL) || exit 1; \
 	status=0; \
-	$(MAKE) -j1 release-1-2-fill || status=1; \
-	$(MAKE) -j1 release-1-2-masks || status=1; \
+	$(MAKE) -j 3 release-1-2-fill release-1-2-masks release-1-2-views || status=1; \
 	$(MAKE) -j1 release-1-2-views || exit 1; \
 	signoff run $(RELEASE_1_2_CONFIG) --record --out $(RELEASE_1_2_SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) -j1 release-1-2-own-checks || status=1; \
