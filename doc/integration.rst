@@ -380,7 +380,9 @@ a 400 um step, with one more row and column flush with the top and right edges (
 this die). ``make fill-density`` measures each layer as the kit's deck counts it (drawn and fill
 shapes, less slits) with ``flow/fill/density.py``, before and after fill, runs the kit's density
 deck (``run_drc.py --density_only``) on the filled GDS, and runs the window check described below
-on the filled GDS. The design work below was done on r12's layout. The same commands on run
+on the filled GDS. The target fails when the deck lists any rule but TM2.c, when our table of
+the filled GDS misses any rule but TM2.c, or when a window misses, and ``make signoff`` and
+``make release-1-2`` run it. The design work below was done on r12's layout. The same commands on run
 r14's layout with spares (``eco_2``, the fill with its keep-out, 743,355 shapes in 306 s with four
 jobs) gave:
 
@@ -750,8 +752,11 @@ We ran the check on bad inputs from r12's layout, with the target's command (``b
      - 1
      - each of the six layers, with the missing keys
 
-Sign-off's density check (``[decks] density``) stays off, because TopMetal2 is empty in the block
-and TM2.c, a rule on the chip's layer, fails on the block alone.
+Sign-off's density check (``[decks] density``) stays off, because the deck cannot leave out
+TM2.c, the global minimum on TopMetal2. That layer is empty in the block, since it belongs to the
+chip's grid, and the chip's fill meets TM2.c. Every other density rule of the kit is held by
+``make fill-density`` as above. ``make fill-density-fault`` runs its three checks on the
+unfilled GDS, and each must fail and name a missed rule.
 
 Sign-off on the filled GDS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
