@@ -129,7 +129,8 @@ Channelizer input
 
 Each ``clk_core`` cycle carries one tone's sample for both channels. Tones come in order 0 to
 N - 1 with no gaps, ``chan_frame`` high with tone 0, and there is no back-pressure. Samples are
-ignored while the core is in reset and while the engine is not processing. A sequence error
+ignored while the core is in reset. They are not processed while the engine is stopped, but their
+sequence is checked whenever the core is out of reset. A sequence error
 (specification, slot sequence) sets STATUS.SEQ_ERROR, counts in SEQUENCE_ERRORS and restarts
 every tone at the first frame start more than L cycles later.
 
@@ -258,6 +259,9 @@ registers are in the ``clk_core`` domain and are reset by ``rst_core_n``.
      - 0 after the sweep
      - address 0x0800 + 16k + (l + 8): lag l of tone k, 32-bit signed
 
+Bits outside a register's fields are ignored by writes, also by the range checks of TONE_COUNT
+and DECIMATION (a write of 0x140 to TONE_COUNT sets N = 64), and read as 0.
+
 GAIN is write-only, because a second 128-to-1 read multiplexer of 32 bits would cost about 1,500
 cells for a value that the host already holds. Shadowed registers read back the value last
 written. It applies at the first frame start at
@@ -276,10 +280,14 @@ Interrupt
 - the error source, true while ERR_IRQ_ENABLE is set and STATUS.SEQ_ERROR, STATUS.PAIR_DROP or
   STATUS.SATURATED is set.
 
-``irq_lock`` is high one ``clk_core`` cycle after either source becomes true, and low one cycle
-after both are false. The cycle counts from the one in which the register changes: a write to
-CONTROL from the cycle in which it lands in the core, and a flag from the cycle in which its
-event sets it.
+``irq_lock`` follows the OR of the two sources one ``clk_core`` cycle late. It therefore changes in
+the second cycle after the cycle at whose end a source changes, which is:
+
+- the landing cycle (Where requests meet) of a CONTROL, STATUS or LOCK_CHANGE write;
+- cycle 0 of a sample with a sequence error (specification, Pipeline);
+- the push cycle of a dropped entry;
+- for a lock change, the cycle after the tone's write-back;
+- for a saturation, the cycle after the one at whose end the saturated lag is written.
 
 The host clears a source by a W1C of the flags that hold it, or by clearing its enable. A W1C of
 one STATUS flag leaves the interrupt high while another error flag is set, or while the lock
@@ -312,20 +320,27 @@ Where requests meet
    * - accumulator read while the correlator updates the same word
      - The read returns the lag as it was before the pair or after it, never a mix of the two.
        Which one is free.
-   * - accumulator read during a clear sweep
-     - Returns 0.
+   * - accumulator read after a CORR_CLEAR
+     - A read that lands from the cycle after the CORR_CLEAR lands until the sweep ends returns 0,
+       also while the clear waits for the entry in progress. STATUS.CLEAR_BUSY reads 1 over the
+       same cycles.
    * - CORR_CLEAR while pairs arrive
-     - No entry is popped for the 512 cycles of the sweep. Entries wait in the FIFO and a push
-       into a full FIFO is dropped, counted and restarts that tone. Accumulators count the pairs
-       popped after the sweep. A drop sets STATUS.PAIR_DROP, which raises the error interrupt
-       when ERR_IRQ_ENABLE is set.
+     - Whether an entry is popped in the three cycles after the landing is free, and after them
+       nothing is popped until the sweep ends (specification, Correlator). Entries wait in the
+       FIFO and a push into a full FIFO is dropped, counted and restarts that tone. Accumulators
+       count the pairs popped after the sweep. A drop sets STATUS.PAIR_DROP, which raises the
+       error interrupt when ERR_IRQ_ENABLE is set.
    * - CORR_CLEAR while a sweep runs
      - No effect beyond the running sweep.
    * - CORR_HOLD set or cleared
      - Applies to the pairs popped from the next cycle on. Pairs popped under hold update the
        histories and PAIR_COUNT but not the accumulators.
    * - RUN set or cleared in mid-frame
-     - Applies at a frame start. A stop lets the frame in progress finish and drain.
+     - Applies at a frame start. A stop lets the frame in progress finish and drain. RUN cleared
+       and set again keeps every tone's state, sums and correlator history, so pairs from before
+       and after the stop are correlated together. A DECIMATION write that applies while the
+       engine is stopped, or at the frame start where it starts again, starts every tone's window
+       afresh.
    * - TONE_COUNT written in mid-frame
      - At the frame start where it applies, the engine skips that frame, clears every valid bit
        and starts every tone from zero state one frame later. SEQUENCE_ERRORS does not count it.

@@ -108,10 +108,46 @@ Micro-rotation k, for k = 0 to S - 1, registered in cycle k + 2:
 - otherwise: x' = x + (y >>> k), y' = y - (x >>> k), z' = z + A[k].
 
 A[k] = round(atan(2^-k) * 65536 / (2 pi)), rounded half up, and z wraps modulo 2^16. The angle
-is z after the last micro-rotation. It is atan2(Q, I) in turns to within 4 LSB for S = 14, most
-of it from rounding the table. The growth of x is at most 1.65 * sqrt(2) * 2^17, which fits the
-20-bit range. A sample of (0, 0) has no angle and gives 0, because the rotations alone would
-leave the sum of the table in z. A flag travels with the sample to force it.
+is z after the last micro-rotation. Its error against atan2(Q, I) in turns grows as the
+magnitude sqrt(I^2 + Q^2) of the sample falls, because the shifts floor and only two guard bits
+are kept. In a small sample y settles at -1, since -1 >>> k is -1 and x >>> k becomes 0, and
+every later micro-rotation turns z the same way. (I, Q) = (-1, 0) gives 0x78FF at S = 12 instead
+of 0x8000. The table gives the largest absolute error in LSB for each band of magnitude (lower
+bound included), rounded up to 0.1 LSB. It comes from the reference model's phase detector
+evaluated on all 2^32 inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - 16,384 and above
+     - 4,096 to 16,384
+     - 1,024 to 4,096
+     - 64 to 1,024
+     - below 64
+   * - 12 (built)
+     - 7.2
+     - 8.1
+     - 12.8
+     - 136.5
+     - 1,793
+   * - 14
+     - 4.1
+     - 5.0
+     - 11.0
+     - 140.5
+     - 1,797
+   * - 16
+     - 3.8
+     - 4.5
+     - 12.0
+     - 141.5
+     - 1,798
+
+Below a magnitude of about 1,024 the error is of the order of the sample's own angle resolution.
+The growth of x is at most 1.65 * sqrt(2) * 2^17, which fits the 20-bit range. A sample of (0, 0)
+has no angle and gives 0, because the rotations alone would leave the sum of the table in z. A
+flag travels with the sample to force it.
 
 Loop update
 -----------
@@ -133,9 +169,10 @@ frequency add ends. ``f << 8`` is the 24-bit frequency placed in bits 31:8 of a 
 
 The tone is locked when both channels' updated counters (count_n) are at least LOCK_COUNT.
 LOCK_THRESHOLD and LOCK_COUNT are read live in cycles C + 1 and C + 2 of each sample. LOCK_STATUS[k] is
-written at every update of tone k, and LOCK_CHANGE[k] is set when that write changes it. The
-write lands two cycles after the tone's state write-back, because the engine's lock outputs are
-registered beside the 128-bit status vectors, which lie across the die from the engine.
+written at every update of tone k, and LOCK_CHANGE[k] is set when that write changes it. Both are
+written at the end of the cycle after the tone's write-back cycle W, and a read that lands in
+W + 2 or later returns the new value. The extra cycle is there because the engine's lock outputs
+are registered beside the 128-bit status vectors, which lie across the die from the engine.
 
 Decimator
 ---------
@@ -207,8 +244,9 @@ Per-tone flags in flip-flops:
   its phase, frequency and counters.
 
 At a dump with the discard flag set, a clear token is pushed and the discard flag is written back
-as 0. The first dump after a start, restart or dropped push is therefore never correlated, since
-its sum covers a partial window or follows a gap.
+as 0. The first dump after a tone's valid bit is cleared or its restart flag is set is therefore
+never correlated, since its sum covers a partial window or follows a gap. RUN cleared and set
+again changes neither flag (interface document, Where requests meet).
 
 The valid and restart flags, the enable bit, D, DUMP_SHIFT and f are all taken in the sample's
 cycle 0 (below) and travel with it, so that every tone of one frame sees one configuration.
@@ -231,8 +269,8 @@ uses it, not ``chan_tone``, as the tone address.
 
 The engine is active for whole frames. At each frame start:
 
-- if the engine was active for the whole frame that ends there, f is incremented (f has 12 bits
-  and wraps);
+- if the engine was active for the whole frame that ends there and the frame start is not itself
+  a sequence error, f is incremented (f has 12 bits and wraps);
 - shadowed TONE_COUNT, DECIMATION and TONE_ENABLE writes are applied;
 - the engine is active for the new frame when RUN is set, no resync is waiting, and the frame
   start is not the one at which a TONE_COUNT change applies.
@@ -303,10 +341,11 @@ output register.
      - high half of the phase add
    * - 20 (C - 2 + L)
      - write-back data at the macro pins
-     - macro writes at the end of the cycle; pair push, LOCK_STATUS, UPDATE_COUNT
+     - macro writes at the end of the cycle; pair push, UPDATE_COUNT; LOCK_STATUS and
+       LOCK_CHANGE written one cycle later
    * - 21
      - odd N only: write-back data one cycle later (L = 8)
-     - pair push, LOCK_STATUS and UPDATE_COUNT move with it
+     - pair push, UPDATE_COUNT and the lock write move with it
 
 The read-to-write-back distance L is 7 for even N and 8 for odd N. Because N is at least 32, a
 tone is never read again before its write-back lands, so the pipeline needs no bypass.
@@ -346,9 +385,13 @@ The depth follows from the dump schedule. Dumps in one frame come from tones tha
 modulo D, so they arrive 16 cycles apart or more, except across a frame boundary. For
 N = 16q + r the backlog there is about r(16 - r)/16 pairs. The reference model's search over every
 N from 32 to 128 and every D finds at most 5 entries held, so eight entries never overflow with a
-regular sequence. A clear sweep stops popping for 512 cycles. With RUN set at the first frame after
-a reset, at N = 128 and D = 16, the first dumps arrive while the reset sweep runs, and the model
-drops 13 of them (all clear tokens), which restart their tones.
+regular sequence. A CORR_CLEAR stops popping for the 512 cycles of its sweep and for the wait
+before it (Correlator). With RUN set at the first frame after a reset, at N = 128 and D = 16, the
+first dumps arrive while the reset sweep runs, and the dropped ones (all clear tokens) restart
+their tones. The count depends on the cycle at which the first active frame starts, and it is
+smaller when that frame starts later. In the case of ``test=overflow``, ``rst_core_n`` rises with
+tone 0 of a frame, the next frame is the first active one with TONE_ENABLE0 to 2 set, and
+TONE_ENABLE3 applies one frame later. There the model drops 13.
 
 Correlator
 ----------
@@ -396,22 +439,28 @@ A clear token writes zero to the tone's six history words and leaves its accumul
 
 The correlator pops an entry when it is idle, no sweep runs and the FIFO holds one. Every entry,
 pair or clear token, keeps it busy for exactly 16 cycles, so after a pop in cycle t the next pop
-can come in cycle t + 16. While the correlator's clock gate is closed it pops nothing, and the
-gate opens within two cycles of an entry arriving. PAIR_COUNT counts the pairs popped, not
-the clear tokens.
+can come in cycle t + 16. While the correlator's clock gate is closed it pops nothing. An entry
+pushed in cycle t that finds the correlator idle is popped in cycle t + 1, t + 2 or t + 3, and
+which one is free. PAIR_COUNT counts the pairs popped, not the clear tokens.
 
 - Hold (CONTROL.CORR_HOLD): pairs popped while hold is set update the histories but not the
   accumulators, so the host reads a still snapshot without losing history.
 - Clear sweep: after reset and on CONTROL.CORR_CLEAR, both accumulator memories are written with
-  zero over 512 cycles. No entry is popped while it runs. STATUS.CLEAR_BUSY shows it. The
-  histories need no sweep, because every tone's first entry after reset is a clear token.
+  zero over 512 cycles. No entry is popped while it runs. STATUS.CLEAR_BUSY is set while it runs
+  or waits to start. The histories need no sweep, because every tone's first entry after reset is
+  a clear token.
 - The reset sweep writes word 0 in the first cycle after the core reset is released, which is
   the cycle after the second rising edge of ``clk_core`` that follows the rise of ``rst_core_n``.
-  Entries can be popped from the 513th cycle on. A CORR_CLEAR sweep starts when the entry in
-  progress has finished.
-- PAIR_MONITOR and PAIR_MONITOR_TONE take the values and tone of each pair when it is popped.
+  Entries can be popped from the 513th cycle on.
+- A CORR_CLEAR that lands in cycle L stops the pops (interface document, Where requests meet).
+  Its sweep writes word 0 in the second cycle after the entry in progress has written its last
+  lag (22 cycles after that entry's pop), or in cycle L + 2 or L + 3 when the correlator is idle.
+  Entries can be popped again from the cycle after the sweep's last one.
+- PAIR_COUNT, PAIR_MONITOR and PAIR_MONITOR_TONE change together for each pair popped, and a
+  read that lands two cycles or more after the pop returns that pair.
 - A host accumulator read uses a port cycle that the pair schedule leaves free, so it never
-  delays a pair. During a sweep it returns 0 without reading the memory.
+  delays a pair. During a sweep, and while a clear waits for the entry in progress, it returns 0
+  without reading the memory.
 
 Register bridge
 ---------------
@@ -492,8 +541,10 @@ The minimum lengths follow from the handshake.
   accepts a new request. The total is 268 ns, within 16 ``clk_reg`` cycles.
 
 A transfer cut by a reset is completed correctly or not performed, as the interface document
-lists for each case. While ``clk_core`` logic is in reset a host request waits unanswered and
-channelizer samples are ignored. While ``clk_reg`` logic is in reset ``reg_ack`` stays low.
+lists for each case. While ``clk_core`` logic is in reset a host request waits unanswered.
+Channelizer samples before the third rising edge of ``clk_core`` after ``rst_core_n`` rises are
+ignored, because the input registers are still in reset at the second. While ``clk_reg`` logic is
+in reset ``reg_ack`` stays low.
 
 Clocks and modes
 ----------------
