@@ -260,7 +260,7 @@ registers are in the ``clk_core`` domain and are reset by ``rst_core_n``.
      - address 0x0800 + 16k + (l + 8): lag l of tone k, 32-bit signed
 
 Bits outside a register's fields are ignored by writes, also by the range checks of TONE_COUNT
-and DECIMATION (a write of 0x140 to TONE_COUNT sets N = 64), and read as 0.
+and DECIMATION (a write of 0x140 to TONE_COUNT sets N = 64).
 
 GAIN is write-only, because a second 128-to-1 read multiplexer of 32 bits would cost about 1,500
 cells for a value that the host already holds. Shadowed registers read back the value last
