@@ -293,7 +293,8 @@ Other targets:
 | `make eco-rounds` | the ECO rounds of `make signoff` alone, skipped while their record is newer than their inputs |
 | `make views` | the hand-off views of the `eco` variant under `build/views`, then `check_views` and `check-liberty` |
 | `make fill` | metal and Activ fill into the eco variant's GDS (`build/fill/eco/pn_tracker.gds`, the GDS that sign-off reads), clear of the clock nets and the nets of least slack |
-| `make fill-density` | each layer's density before and after fill, the kit's density deck on the filled GDS, and every 800 um window inside the die at a 20 um step |
+| `make fill-density` | each layer's density before and after fill, the kit's density deck on the filled GDS, and every 800 um window inside the die at a 20 um step; fails on any missed rule but TM2.c (TopMetal2, the chip's layer) |
+| `make fill-density-fault` | the three density checks on the unfilled GDS, each of which must fail and name a missed rule |
 | `make fill-timing` | sign-off's timing groups on a copy of the database that holds the fill as a grounded net |
 | `make fill-rounds` | the fill on the final routing, its timing, and ECO rounds on the filled extraction where it misses, with the fill drawn again |
 | `make find-spares-test` | the spare finder's own test on a database with spares (`SPARES_TEST_ODB`) |
@@ -304,7 +305,8 @@ Other targets:
 | `make views-commit` | copies the small views into `views/` |
 | `make views-faults` | shows each view check failing on a damaged copy |
 | `make own-checks` | scan shift, four-state reset, insertion delay, power ratio (with the spares' share), current density |
-| `make signoff` | everything from a clean checkout to GDS, ECO rounds (`eco_1`, `eco_2`, ...) judged on sign-off's extraction until slack and electrical pass, a round gains nothing or three have run (`eco` then links the best), the fill rounds, the hand-off views, the sign-off command with `--record`, and the own checks; thread counts are fixed in the Makefile (8) so that a run repeats |
+| `make run-name RUN=NAME` | names the run in the build folder (`build/flow/run.txt`), from which the hand-off SDCs take it |
+| `make signoff RUN=NAME` | everything from a clean checkout to GDS, ECO rounds (`eco_1`, `eco_2`, ...) judged on sign-off's extraction until slack and electrical pass, a round gains nothing or three have run (`eco` then links the best), the fill rounds, then `make signoff-checks`: the hand-off views, `make fill-density`, the sign-off command with `--record`, and the own checks; thread counts are fixed in the Makefile (8) so that a run repeats |
 | `make sky130-synth`, `make port-table` | the sky130 reference synthesis and the port table figures |
 | `make release-1-2-source` | release 1.2's copy of the tree with the patches of `eco/release_1_2` applied, and its `design.json` |
 | `make release-1-2-bench`, `release-1-2-mutants`, `release-1-2-compare` | release 1.2's bench, coverage and mutants (with a focused draw on the changed module), and the two-build compare in the copy |
@@ -313,7 +315,7 @@ Other targets:
 | `make release-1-2-fill`, `release-1-2-masks` | the change's fill, density and fill timing; the mask comparison with release 1.1's filled GDS and its fault |
 | `make release-1-2-views`, `release-1-2-views-commit` | release 1.2's views, and their small files into `views/release_1_2/` |
 | `make release-1-2-own-checks` | the own checks on release 1.2, with open rows under `release-1-2-` |
-| `make release-1-2` | release 1.1's `make signoff`, then everything above and `signoff --record` on release 1.2's configuration |
+| `make release-1-2 RUN=NAME` | release 1.1's layout as `make signoff` builds it, then release 1.1's checks beside the change, its fill, density, masks, views, `signoff --record` on release 1.2's configuration and its own checks |
 
 `build/` holds every result and is never committed. A layout run reads the RTL again at its
 last stage, so the checkout's RTL must stay unchanged until the run has ended.
