@@ -85,9 +85,9 @@ signoff: run-name gds sky130-synth
 	exit $$status
 
 signoff-checks:
-	$(MAKE) -j1 views || exit 1; \
 	status=0; \
-	$(MAKE) -j1 fill-density || status=1; \
+	$(MAKE) -j 2 views fill-density || status=1; \
+	$(MAKE) -j1 views || exit 1; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pn_tracker -j $(THREADS) || status=1; \
 	$(MAKE) -j1 own-checks || status=1; \
 	exit $$status
