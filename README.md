@@ -220,8 +220,16 @@ Open:
 - the register map placement: a placement region and a scripted move of the register map
   north of the loop state row were tried and dropped (`runs/r14_spares_layout.rst`); the base
   reaches +0.049 ns on that path with the transition target alone;
-- sign-off's density check stays off, because TopMetal2, which is the chip's, fails TM2.c on
-  the block alone; every other rule of the kit is met (r15's layout);
+- sign-off's density check stays off, because the kit's deck cannot leave out TM2.c, the global
+  minimum on TopMetal2, which is the chip's layer and stays empty in the block; `make
+  fill-density` stands in and fails on any other rule of the deck or of our table of the filled
+  GDS (seen failing on the unfilled GDS, `make fill-density-fault`, run r18), and `make signoff`
+  and `make release-1-2` run it;
+- the specification's bounds of the phase detector's error by magnitude come from the reference
+  model's phase detector on all 2^32 inputs, a computation that is not committed; the model's
+  accuracy test holds two amplitudes at 4,096 angles each to 7, 4 and 3 LSB (S = 12, 14, 16);
+- the specification's pipeline table counts its cycles for S = 14, while the block is built
+  with S = 12;
 - the ECO's sizing reads better on its estimates than on sign-off's extraction, by up to 0.2 ns
   on the correlator's accumulate path (r15's third rounds and `eco_4`), so the release layout
   closes on useful skew; its setup margin with the fill is +0.019 ns;
