@@ -228,8 +228,6 @@ Open:
 - the specification's bounds of the phase detector's error by magnitude come from the reference
   model's phase detector on all 2^32 inputs, a computation that is not committed; the model's
   accuracy test holds two amplitudes at 4,096 angles each to 7, 4 and 3 LSB (S = 12, 14, 16);
-- the specification's pipeline table counts its cycles for S = 14, while the block is built
-  with S = 12;
 - the ECO's sizing reads better on its estimates than on sign-off's extraction, by up to 0.2 ns
   on the correlator's accumulate path (r15's third rounds and `eco_4`), so the release layout
   closes on useful skew; its setup margin with the fill is +0.019 ns;
