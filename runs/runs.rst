@@ -196,6 +196,18 @@ not produce the figure.
      - 0 in the scratch session; 8 in sign-off's routing check before the patch fix
      - 1.30
      - ``r17_release_1_2_change.rst``
+   * - r18
+     - bc00a21 (release 1.1's flow, f0dce83's); later commits for the checks
+     - release run of release 1.2 on an empty machine: release 1.1's base and ECO rounds as in
+       r15 and r16, the density checks' fault on the unfilled base GDS; fill rounds, checks and
+       change ran past the end of the session
+     - -0.298 (base), +0.026 after two rounds; -0.007 with fill on ``eco_2``
+     - not read
+     - +0.012 fast (base), +0.044 fast with fill on ``eco_2``
+     - 0
+     - 0 (router)
+     - 1.30 (base)
+     - ``r18_release_1_2_run.rst``
 
 Repeat of r11 by r12
 --------------------

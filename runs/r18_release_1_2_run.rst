@@ -1,0 +1,72 @@
+r18: release run of release 1.2, first part
+===========================================
+
+The machine came up with an empty build cache, so release 1.1's layout had to be built again
+before release 1.2's change could start. We cloned commit bc00a21, whose flow, ECO and fill
+scripts are those of release 1.1's commit f0dce83, into a clean folder and ran release 1.1's
+layout stages at 8 threads: ``make gds``, then ``make eco-rounds`` and ``make fill-rounds``, the
+first three steps of ``make signoff``. The checks that follow them (``make signoff-checks``), and
+the change (``make release-1-2 RUN=r18``), need the commits that came later in the session, and
+run in the same clone once the fill rounds have ended.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r15 and r16 setup, hold (ns)
+     - r18 setup, hold (ns)
+     - r18 ended at (UTC, started 20:41)
+   * - base (``make gds``)
+     - -0.298, +0.012
+     - -0.298, +0.012
+     - 23:42
+   * - ``eco_1``
+     - -0.072, +0.013
+     - -0.072, +0.013
+     -
+   * - ``eco_2``
+     - +0.026, +0.051
+     - +0.026, +0.051
+     - 00:56
+   * - ``eco_2`` with fill
+     - -0.007, +0.044
+     - -0.007, +0.044
+     - 01:21
+
+Synthesis and placement took 13 minutes, the clock tree 6, global routing 23, detailed routing
+2 hours 14 minutes (46 optimization iterations down to 0 violations), and the final stage 6.
+The two ECO rounds, each with its judgement on sign-off's extraction, took 74 minutes.
+
+Density check on a bad input
+----------------------------
+
+``make fill-density-fault`` ran on r18's unfilled base GDS (``FILL_RESULTS`` set to the base
+variant) at commit 9801855. Each of the three checks failed and named the missed rules, as it
+must:
+
+.. code-block:: text
+
+   density: FAIL AFil.g (Activ, global min) 33.12% against 35.0%
+   density: FAIL M2.j (Metal2, global min) 16.12% against 35.0%
+   density: FAIL TM1.c (TopMetal1, global min) 9.05% against 25.0%
+   density: FAIL, 12 rules missed, exempt and missed: TM2.c
+   deck_rules: FAIL the deck lists M4Fil.h
+   deck_rules: FAIL, 12 rules missed, exempt and missed: TM2.c
+   window_density: FAIL Metal2 12284 windows under M2Fil.h 25.0%, 0 over M2Fil.k 75.0%, ...
+   window_density: 5 of 6 layers missed, steps of 20.0 um, 54 s
+   fill-density-fault: PASS, every density check failed on the unfilled GDS
+
+The kit's deck and our table list the same 12 rules (AFil.g, M1.j, M1Fil.h, M2.j to M5.j,
+M2Fil.h to M5Fil.h, TM1.c) besides TM2.c.
+
+Not run in this session
+-----------------------
+
+The first fill round was being judged when the session's work landed. A script in the clone
+waits for the fill rounds to end, pulls the landed commits and starts ``make release-1-2
+RUN=r18``, which picks up after the fill rounds. Release 1.1's views, the density checks on its
+fill, its ``signoff --record`` and own checks, and every step of release 1.2's change had not
+run when this record was written.

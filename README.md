@@ -199,12 +199,20 @@ Closed:
   in the release notes byte for byte (`runs/r16_release_1_1_rebuild.rst`).
 
 Open:
-- release 1.2's release run: `make release-1-2` in a clean clone, which rebuilds release 1.1
-  first, with `signoff --record` and `--release` on both configurations; until then release 1.2's
-  figures come from the trial r17. At 8 threads it takes about 9 hours (r16 took 6 hours for
-  release 1.1's part, and r17's steps add about 3), more than one session;
-- run r16's small views, `signoff --record` and own checks, which ran past the end of the
-  session (its GDS, netlists and six SPEF files already equal release 1.1's);
+- release 1.2's release run: `make release-1-2 RUN=NAME` in a clean clone, which builds release
+  1.1's layout first and then runs release 1.1's checks beside the change, with `signoff
+  --record` and `--release` on both configurations; until then release 1.2's figures come from
+  the trial r17. Run r18 started it on an empty machine: release 1.1's layout took 3 hours to
+  the routed base and 1.2 hours of ECO rounds, with the same figures as r15 and r16
+  (`runs/r18_release_1_2_run.rst`), and the fill rounds, checks and change ran past the end of
+  the session. The whole run takes longer than one session, so it finishes only where its
+  build folder is kept between sessions;
+- release 1.1's views with the run named in the SDCs' header: the committed SDCs in `views/`
+  still name run r12 for r15's `eco_5`, and their header lines will differ from a rebuild until
+  r18's views are committed; with them, release 1.1's and release 1.2's sign-off with the
+  density rules held by `make fill-density` on the filled GDS, from r18's checks, which have not
+  run yet (r16's small views and checks were never built, since r16 ran past its session and
+  its build folder is gone);
 - release 1.2's small views (`views/release_1_2/`, `make release-1-2-views-commit`), its rows in
   `runs/signoff.csv` and the full `signoff --record` on its configuration: r17's first full run
   was stopped after routing and lvs found the patches missing from the held wiring, and the
