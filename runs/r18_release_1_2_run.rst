@@ -35,6 +35,14 @@ Layout
      - -0.007, +0.044
      - -0.007, +0.044
      - 01:21
+   * - first fill round, with fill
+     - -0.031, +0.050
+     - -0.031, +0.050 (``eco_3``)
+     -
+   * - second fill round, with fill
+     - +0.019, +0.050
+     - +0.019, +0.050 (``eco_4``)
+     - 02:35
 
 Synthesis and placement took 13 minutes, the clock tree 6, global routing 23, detailed routing
 2 hours 14 minutes (46 optimization iterations down to 0 violations), and the final stage 6.
@@ -62,11 +70,27 @@ must:
 The kit's deck and our table list the same 12 rules (AFil.g, M1.j, M1Fil.h, M2.j to M5.j,
 M2Fil.h to M5Fil.h, TM1.c) besides TM2.c.
 
+Release 1.1's density with the fill
+-----------------------------------
+
+The fill GDS of ``eco_4`` has the SHA-256 of release 1.1's notes
+(``509422fd...``). ``make fill-density`` on it, at commit 23f1e70 within ``make
+signoff-checks``, passed every check: our table (``density: PASS, 0 rules missed, exempt and
+missed: TM2.c``, Metal2 35.78% global, the least), the kit's deck (``deck_rules: PASS, 0 rules
+missed, exempt and missed: TM2.c``) and the windows (``0 of 6 layers missed``, least Metal2
+28.81%).
+
+Release 1.2's change
+--------------------
+
+A script in the clone waited for the fill rounds, pulled commit 23f1e70 and started ``make
+release-1-2 RUN=r18`` at 02:36. It found every layout stage of release 1.1 up to date and went
+on with release 1.1's checks beside the change. The change's routing gave the same wiring as
+r17: 29 nets, 7 of which keep their wiring and gain a branch, 5,898 um of new wire and 418 vias.
+
 Not run in this session
 -----------------------
 
-The first fill round was being judged when the session's work landed. A script in the clone
-waits for the fill rounds to end, pulls the landed commits and starts ``make release-1-2
-RUN=r18``, which picks up after the fill rounds. Release 1.1's views, the density checks on its
-fill, its ``signoff --record`` and own checks, and every step of release 1.2's change had not
-run when this record was written.
+Release 1.1's views, ``signoff --record`` and own checks, and release 1.2's fill, density,
+masks, views, ``signoff --record`` and own checks were still running when this record was
+written, and end with the session unless its build folder is kept.
