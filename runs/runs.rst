@@ -198,12 +198,13 @@ not produce the figure.
      - ``r17_release_1_2_change.rst``
    * - r18
      - bc00a21 (release 1.1's flow, f0dce83's); later commits for the checks
-     - release run of release 1.2 on an empty machine: release 1.1's base and ECO rounds as in
-       r15 and r16, the density checks' fault on the unfilled base GDS; fill rounds, checks and
-       change ran past the end of the session
-     - -0.298 (base), +0.026 after two rounds; -0.007 with fill on ``eco_2``
+     - release run of release 1.2 on an empty machine: release 1.1's base, ECO and fill rounds
+       as in r15 and r16, its filled GDS equal to release 1.1's, its density checks passed, and
+       their fault on the unfilled base GDS; release 1.2's change routed; views, sign-off and
+       the change's fill ran past the end of the session
+     - -0.298 (base), +0.026 after two rounds; +0.019 with fill (``eco_4``)
      - not read
-     - +0.012 fast (base), +0.044 fast with fill on ``eco_2``
+     - +0.012 fast (base), +0.050 fast with fill
      - 0
      - 0 (router)
      - 1.30 (base)
