@@ -88,9 +88,13 @@ release-1-2 RUN=r18`` at 02:36. It found every layout stage of release 1.1 up to
 on with release 1.1's checks beside the change. The change's routing gave the same wiring as
 r17: 29 nets, 7 of which keep their wiring and gain a branch, 5,898 um of new wire and 418 vias.
 
+The change's fill (Metal1 to Metal4 drawn again, the rest release 1.1's) passed ``make
+fill-density`` with the rules held: our table and the kit's deck miss nothing but TM2.c, Metal2
+is 35.74% global as in r17, and the least windows are Metal2 28.81% and Metal3 30.49%.
+
 Not run in this session
 -----------------------
 
-Release 1.1's views, ``signoff --record`` and own checks, and release 1.2's fill, density,
-masks, views, ``signoff --record`` and own checks were still running when this record was
+Release 1.1's views, ``signoff --record`` and own checks, and release 1.2's fill timing, masks,
+views, ``signoff --record`` and own checks were still running when this record was
 written, and end with the session unless its build folder is kept.

@@ -206,7 +206,8 @@ Open:
   the routed base and 1.2 hours of ECO rounds, with the same figures as r15 and r16
   (`runs/r18_release_1_2_run.rst`), the fill rounds gave release 1.1's filled GDS byte for
   byte, which passed `make fill-density` with the rules held, and release 1.2's change routed
-  as in r17; the views, sign-off and the change's fill ran past the end of the session. The whole run takes longer than one session, so it finishes only where its
+  as in r17, whose fill passed it too (Metal2 35.74% global); the views and sign-off ran past
+  the end of the session. The whole run takes longer than one session, so it finishes only where its
   build folder is kept between sessions;
 - release 1.1's views with the run named in the SDCs' header: the committed SDCs in `views/`
   still name run r12 for r15's `eco_5`, and their header lines will differ from a rebuild until
