@@ -92,6 +92,18 @@ The change's fill (Metal1 to Metal4 drawn again, the rest release 1.1's) passed 
 fill-density`` with the rules held: our table and the kit's deck miss nothing but TM2.c, Metal2
 is 35.74% global as in r17, and the least windows are Metal2 28.81% and Metal3 30.49%.
 
+Release 1.1's views
+-------------------
+
+The views of ``eco_4`` were built at commit 23f1e70, and their SDCs take the run's name from the
+build folder::
+
+   # early one likewise for -min. Figures in ns, of run r18, layout variant eco_4 at slow_1p08V_125C:
+
+The committed SDCs read ``of run r12, layout variant eco_5``. The views' checks
+(``check_views``, ``make check-liberty``) had not ended when this record was written, so the
+views are not committed yet.
+
 Not run in this session
 -----------------------
 
