@@ -5,13 +5,31 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/pn_tracker.toml
 THREADS = 8
 
-.PHONY: all model-test cases bench mutants compare early ci ci-function ci-flow ci-reference signoff clean
+.PHONY: all model-test model-bounds model-bounds-fault cases bench mutants compare early ci ci-function ci-flow ci-reference signoff clean
 
 all: place
 
 # REFERENCE MODEL
 model-test:
 	$(PYTHON) -m pytest -q model
+
+model-bounds:
+	$(PYTHON) -m pytest -q model/test_cordic_bounds.py
+
+# The bounds test with the angle A[11] of the sweep's table one LSB high
+# must fail on the angles against the model and on the bounds.
+BOUNDS_FAULT_LOG = build/model/bounds_fault.log
+
+model-bounds-fault:
+	mkdir -p build/model
+	table=$$(cd model && $(PYTHON) -c 'import pn_tracker_model as m; t = m.cordic_table(16); t[11] += 1; print(",".join(map(str, t)))'); \
+	set -o pipefail; \
+	if CORDIC_TABLE=$$table $(PYTHON) -m pytest -q model/test_cordic_bounds.py 2>&1 | tee $(BOUNDS_FAULT_LOG); then \
+		echo "model-bounds-fault: FAIL, the bounds test passed with A[11] one LSB high"; exit 1; \
+	elif ! grep -q "angles differ" $(BOUNDS_FAULT_LOG) || ! grep -q "against the specification's" $(BOUNDS_FAULT_LOG); then \
+		echo "model-bounds-fault: FAIL, the bounds test stopped without naming the angles and a band"; exit 1; \
+	fi; \
+	echo "model-bounds-fault: PASS, the bounds test failed on the angles and on the bounds"
 
 cases:
 	$(PYTHON) model/generate_cases.py tests/cases
