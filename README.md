@@ -178,6 +178,10 @@ Closed:
 - timing with the second fill on the release layout: every timing group of sign-off passes on
   r15's filled copy (setup +0.019 ns, hold +0.050 ns, clock pins under 84.4 ps); drc's
   `patience` is set from its time on that fill;
+- the specification's table of the phase detector's largest error by band of magnitude, held
+  over all 2^32 inputs at S = 12, 14 and 16 by `make model-bounds` (a C sweep whose angles
+  match the model's), which `make ci` runs and which fails with one table angle off by an LSB
+  (`make model-bounds-fault`);
 - the r08 to r09 regression at global routing, separated into its two changes
   (`runs/r09_regression_study.rst`);
 - release 1.2's function as patches on a copy of the tree (`eco/release_1_2/rtl.patch`,
@@ -235,9 +239,6 @@ Open:
   fill-density` stands in and fails on any other rule of the deck or of our table of the filled
   GDS (seen failing on the unfilled GDS, `make fill-density-fault`, run r18), and `make signoff`
   and `make release-1-2` run it;
-- the specification's bounds of the phase detector's error by magnitude come from the reference
-  model's phase detector on all 2^32 inputs, a computation that is not committed; the model's
-  accuracy test holds two amplitudes at 4,096 angles each to 7, 4 and 3 LSB (S = 12, 14, 16);
 - the ECO's sizing reads better on its estimates than on sign-off's extraction, by up to 0.2 ns
   on the correlator's accumulate path (r15's third rounds and `eco_4`), so the release layout
   closes on useful skew; its setup margin with the fill is +0.019 ns;
@@ -297,6 +298,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make model-test` | the reference model's tests |
+| `make model-bounds` | the phase detector's error bounds over all inputs, alone (part of `make model-test`) |
+| `make model-bounds-fault` | the bounds test with one table angle one LSB high, which must fail |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the bench with the mutant check |
