@@ -34,7 +34,7 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,$(VIEWS_LARGE) $(VIEWS_SMALL))
 .NOTPARALLEL: views check-liberty views-faults $(VIEWS_DIR)/views.txt
 
 views: $(VIEWS_DIR)/views.txt check-liberty
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) --stitched $(VIEWS_STITCHED)
 
 $(VIEWS_DIR) $(VIEWS_MODEL) $(VIEWS_LOGS):
 	mkdir -p $@

@@ -411,7 +411,7 @@ def check_pin_table(report, path, pins):
     report.check(not wrong, f"{os.path.basename(path)}: {len(wrong)} rows not at a LEF shape, e.g. {wrong[:3]}")
 
 
-def check_scan_table(report, path, netlist):
+def check_scan_table(report, path, netlist, stitched):
     with open(path) as text:
         lines = text.readlines()
     comments = [line for line in lines if line.startswith("#")]
@@ -429,13 +429,19 @@ def check_scan_table(report, path, netlist):
         report.check(positions == list(range(1, len(members) + 1)) and ends == {
             (f"scan_in[{chain}]", f"scan_out[{chain}]", str(flops))},
             f"{os.path.basename(path)}: chain {chain} has gaps or wrong ports or length")
-    instances = [row["instance"] for row in rows if row["kind"] == "flop"]
+    # the database escapes brackets, and Verilog escapes the whole name
+    instances = [row["instance"].replace("\\", "") for row in rows if row["kind"] == "flop"]
     with open(netlist) as text:
-        # spare flops (spare_N_...) stay out of the chains
-        scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!\s)(?!spare_\d+_)", text.read(), re.M))
-    report.check(len(instances) == len(set(instances)) == scan_flops,
-                 f"{os.path.basename(path)}: {len(instances)} chain places for {scan_flops} scan flops "
-                 f"in the netlist")
+        names = [name.lstrip("\\") for name in re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)", text.read(), re.M)]
+
+    # spare flops stay out of the chains, but for those a metal-only change stitched in
+    scan_flops = {name for name in names if not re.match(r"spare_\d+_", name) or name in stitched}
+    report.check(stitched <= set(names), f"{os.path.basename(path)}: stitched spares not in the netlist: "
+                 f"{sorted(stitched - set(names))}")
+    report.check(len(instances) == len(set(instances)) and set(instances) == scan_flops,
+                 f"{os.path.basename(path)}: {len(instances)} chain places for {len(scan_flops)} scan flops "
+                 f"in the netlist, missing {sorted(scan_flops - set(instances))[:3]}, "
+                 f"not in the count {sorted(set(instances) - scan_flops)[:3]}")
 
 
 def spef_totals(path):
@@ -538,7 +544,7 @@ def run(args):
     block = read_block(args.odb)
     check_lef(report, block, pins, obstructions)
     check_pin_table(report, view("pn_tracker_pins.csv"), pins)
-    check_scan_table(report, view("pn_tracker_scan.csv"), view("pn_tracker.v"))
+    check_scan_table(report, view("pn_tracker_scan.csv"), view("pn_tracker.v"), set(args.stitched))
     check_spefs(report, view)
 
     for mode in MODES:
@@ -555,6 +561,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of pn_tracker.")
     parser.add_argument("--views", required=True, help="the variant's views folder")
     parser.add_argument("--odb", required=True, help="the database that the views were written from")
+    parser.add_argument("--stitched", nargs="*", default=[], help="spare flops that a change stitched into a chain")
     args = parser.parse_args()
 
     # The odb module lives in OpenROAD's own Python.
