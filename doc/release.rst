@@ -1,17 +1,24 @@
 Releases
 ========
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds an error interrupt and ID version 2 to release 1.1 in metal and via layers
-alone, from release 1.1's spare cells, on release 1.1's database. It is not released yet: its
-release run (``make release-1-2`` in a clean clone, which rebuilds release 1.1 first) has not
-been made. The figures below come from run r17, the change's scripts on r15's ``eco_5`` (the
-database of release 1.1) in the working checkout (``runs/r17_release_1_2_change.rst``). Run r16
-rebuilt release 1.1 from a clean checkout, and its GDS, both netlists and its six SPEF files
-equal the sums of release 1.1's notes below, so r15's ``eco_5`` and a clean build are the same
-start (``runs/r16_release_1_1_rebuild.rst``).
+Release 1.2 of ``pn_tracker`` is commit f91303d. It adds an error interrupt and ID version 2 to
+release 1.1 in metal and via layers alone, from release 1.1's spare cells, on release 1.1's
+database. Its release run is r18 (``runs/r18_release_1_2_run.rst``): ``make release-1-2 RUN=r18``
+in a clean clone built release 1.1's layout with the figures and sums of release 1.1, then ran
+release 1.1's checks beside the change, the change's fill, density, fill timing, mask comparison
+and views, ``signoff --record`` on release 1.2's configuration and its own checks. The release 1.2
+part was started a second time in the same clone, after ``check_views`` had refused release 1.2's
+scan view for a fault of the check (commit 616b290). ``signoff run
+signoff/pn_tracker_release_1_2.toml --record`` gave SIGNOFF PASS (30 groups; lock, levels, faults
+and record not applicable, the lock because the clone lay outside the project's folder), and every
+own check passed. ``signoff run signoff/pn_tracker_release_1_2.toml --release`` at commit f91303d,
+which adds the views and the record, gave SIGNOFF PASS with nothing open: 32 groups passed, levels
+and faults not applicable, ``lock``, ``frozen`` 10 of 10, ``rebuilt`` 22 of 22 and ``record`` 17
+of 17 (``build/signoff/release_1_2`` of r18). The trial r17 on r15's database had given the same
+wiring and figures (``runs/r17_release_1_2_change.rst``).
 
 The change
 ~~~~~~~~~~
@@ -85,13 +92,13 @@ Nets and layers
 again, on Metal1 to Metal4 with every other net held: 5,898 um of new wire (Metal1 657,
 Metal2 1,508, Metal3 1,994, Metal4 1,739) and 418 vias (Via1 155, Via2 189, Via3 74). Via4,
 Metal5, TopVia1 and TopMetal1 are release 1.1's, and so are every layer below Metal1 and the
-Activ fill. Sign-off's routing check, and drc and lvs on the filled GDS, passed on the result
-(r17, once the held wiring took in the router's patches; r17's first route had left them out and
-met two shorts).
+Activ fill. Sign-off's routing check, and drc and lvs on the filled GDS, passed on the result (r18, drc
+3,652 s within the record run).
 
-``[frozen]`` of release 1.2's configuration against release 1.1's database (r17): cells added,
+``[frozen]`` of release 1.2's configuration against release 1.1's database (r18): cells added,
 removed, moved and resized 0, nets rerouted 29, base layers, pins, pin order, outline and the
-held layers equal. Equivalence with the resynthesized patched RTL passed.
+held layers (Via4 to TopMetal2) equal. Equivalence with the resynthesized patched RTL passed
+(10,490 registers, 2,804 macro inputs).
 
 Masks
 ~~~~~
@@ -100,7 +107,7 @@ Masks
 layer that the change does not use, fill included: 22 layers with 30,945,477 shapes, among them
 Activ and its fill, GatPoly, Cont, NWell, pSD, Via4, Metal5 and its fill, TopVia1 and TopMetal1
 and its fill, equal shape by shape, and 229,012 cell placements equal; 19 layer and datatype
-pairs of Metal1 to Metal4 and Via1 to Via3 were left out as changed (r17). ``make
+pairs of Metal1 to Metal4 and Via1 to Via3 were left out as changed (r18, as in r17). ``make
 compare-masks-fault`` made it fail on release 1.1's GDS with one ``sg13g2_tielo`` moved by a
 site.
 
@@ -108,14 +115,15 @@ Density after fill
 ~~~~~~~~~~~~~~~~~~
 
 Metal fill was drawn again on Metal1 to Metal4 only; the rest is release 1.1's. ``make
-fill-density`` on r17: Activ 36.20%, GatPoly 21.69%, Metal1 46.89%, Metal2 35.74%, Metal3 37.82%,
-Metal4 48.42%, Metal5 51.94%, TopMetal1 41.97% global; the least 800 um windows are Metal2 28.81%
-and Metal3 30.49% (limit 25%). The kit's deck flags TM2.c alone, as for release 1.1.
+fill-density`` on r18, which fails on any rule but TM2.c, passed: Activ 36.20%, GatPoly 21.69%,
+Metal1 46.89%, Metal2 35.74%, Metal3 37.82%, Metal4 48.42%, Metal5 51.94%, TopMetal1 41.97%
+global; the least 800 um windows are Metal2 28.81% and Metal3 30.49% (limit 25%). The kit's
+deck lists TM2.c alone, as for release 1.1, and r17 gave the same figures.
 
 Timing with and without the fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack (ns) of r17 at every corner and mode, without fill (sign-off's timing groups of
+Worst slack (ns) of r18 at every corner and mode, without fill (sign-off's timing groups of
 release 1.2's configuration) and with it (``make fill-timing``):
 
 .. list-table::
@@ -138,7 +146,7 @@ release 1.2's configuration) and with it (``make fill-timing``):
    * - setup, with fill
      - +0.019
      - +3.165
-     - +3.451
+     - +3.452
      - +2.762
      - +4.894
      - +6.117
@@ -157,12 +165,108 @@ release 1.2's configuration) and with it (``make fill-timing``):
      - +0.113
      - +0.050
 
-No repair was needed. With the fill, ``access_rdata[28]`` has +0.097 ns, ``[1]`` +0.589 ns,
-``[0]`` +1.282 ns and ``[4]`` +1.042 ns, as in release 1.1, the changed read holding register
-inputs ``rdata[0]``, ``[1]`` and ``[4]`` +3.801, +3.503 and +3.103 ns, and ``irq`` +2.879 ns.
-Clock pins stay under 84.4 ps, the port-register skew is 0.314 ns and the insertion delay
-2.676 ns with the fill, as in release 1.1 (r17's final route, ``make fill-timing`` with release
-1.2's configuration).
+No repair was needed. Path by path, on r17's final route with the fill, ``access_rdata[28]``
+has +0.097 ns, ``[1]`` +0.589 ns, ``[0]`` +1.282 ns and ``[4]`` +1.042 ns, as in release 1.1, the
+changed read holding register inputs ``rdata[0]``, ``[1]`` and ``[4]`` +3.801, +3.503 and
++3.103 ns, and ``irq`` +2.879 ns. Clock pins stay under 84.4 ps, the port-register skew is
+0.314 ns and the insertion delay 2.676 ns with the fill, as in release 1.1 (r17's final route, ``make fill-timing`` with release
+1.2's configuration; r18 gave the same worst slacks, clock pins and skew).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make release-1-2-views`` writes release 1.2's views to ``build/views/release_1_2``, and
+``make release-1-2-views-commit`` copies the small ones to ``views/release_1_2``: the LEF, with
+release 1.1's pins, shapes and obstructions (the header and the order of the VDD and VSS pins
+differ), the late and early Liberty models and the SDC of each
+mode and corner, the pin table, the scan view with chain 6 of 1,480 flip-flops, and the spare
+table, in which the 12 used spares show their new nets. Release 1.2's configuration checks them
+(``rebuilt`` 22 of 22). In r18 ``check_views`` passed 128 items, ``make check-liberty`` compared
+14,432 figures within 10 ps or 1%, and ``make check-sdc`` found the 1,056 port figures within
+0.036 ps. The large views of r18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``pn_tracker.gds``
+     - 128,469,866
+     - ``c8755de3932f92b03206203a6af967de46d1fe7d924cddf4e08e90db9047459a``
+   * - ``pn_tracker.v``
+     - 8,925,364
+     - ``e4624a3b4292c52ece43d638d2c5a91fb2fb305f717c1c68b28985e78167bb50``
+   * - ``pn_tracker.pg.v``
+     - 18,026,817
+     - ``184341f9b2bb0cce46702047cb05a54bf9fceddb10f4dae7557d2111e577b933``
+   * - ``pn_tracker_slow.spef``
+     - 73,716,015
+     - ``b9a9b3fc88461620cc3edbe33eaecff3b22a5bb5d3103f8c60252b4b38c1dfe9``
+   * - ``pn_tracker_typ.spef``
+     - 73,733,752
+     - ``1122bf43f0a53345ebaead0e131feab3f232d9c0a66d709c57910857c9be8591``
+   * - ``pn_tracker_fast.spef``
+     - 73,766,773
+     - ``9d98fbe06bb428915ba69e3966d8ffc931bb8344e640a8457684277591ba8575``
+   * - ``pn_tracker_slow_fill.spef``
+     - 69,226,628
+     - ``9ad6b90d6e0708f5b4ef744bbf04a24d6b64f7a9237062c76a258076d67ffaf9``
+   * - ``pn_tracker_typ_fill.spef``
+     - 69,242,488
+     - ``b608ff1a2f4bb3b6dcde6f554aa8fa3605ba952ae5207f7202bd672e2956a9cb``
+   * - ``pn_tracker_fast_fill.spef``
+     - 69,273,998
+     - ``053e9c6bf436d42b9242c1b1cf89e222203542a3b98d48420fcd7c87086ef4a8``
+
+Known limits
+~~~~~~~~~~~~
+
+- The LEF lists the VDD and VSS pins in the other order than release 1.1's, with the same
+  shapes, so the two files are not equal byte for byte.
+- Sign-off's density check stays off on both configurations, because the kit's deck cannot
+  leave out TM2.c; ``make fill-density`` holds every other rule and fails on a miss.
+- The slack of single paths with the fill is r17's; r18 read the worst slacks only.
+- Release 1.1's known limits below hold for release 1.2 as well.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 of ``pn_tracker`` is commit f91303d, which also holds release 1.2. It keeps release
+1.1's RTL, layout, fill and large views, holds every density rule of the kit but TM2.c by a check
+that fails when a rule is missed, and names in the hand-off SDCs the run that made them. Run r18
+built release 1.1's layout again in a clean clone on an empty machine
+(``runs/r18_release_1_2_run.rst``): every round gave release 1.1's figures, and the filled GDS,
+both netlists and the nine SPEF files have the sums of release 1.1's table below. ``signoff run
+signoff/pn_tracker.toml --record`` on that layout gave SIGNOFF PASS (29 groups; lock, frozen,
+levels, faults and record not applicable, the lock because the clone lay outside the project's
+folder), and every own check passed. ``signoff run signoff/pn_tracker.toml --release`` at commit
+f91303d, which adds the views and the record, gave SIGNOFF PASS with nothing open: 31 groups
+passed, frozen, levels and faults not applicable, ``lock``, ``rebuilt`` 22 of 22 and ``record`` 17
+of 17 (``build/signoff/release_1_1_1`` of r18).
+
+What changed, and why:
+
+- **Density rules held.** Sign-off's density deck stays off, because the kit's deck cannot
+  leave out TM2.c, the global minimum on TopMetal2, which is the chip's layer. ``make
+  fill-density`` stands in and fails on any rule other than TM2.c that the kit's deck lists, on
+  any missed row of our table of the filled GDS and on any 800 um window that misses, and
+  ``make signoff`` and ``make release-1-2`` run it. On r18's unfilled base GDS each of the three
+  checks failed and named the same 12 rules (``make fill-density-fault``). On release 1.1's
+  filled GDS all three pass: Metal2 35.78% global, the least, and Metal2 28.81% in the least
+  window.
+- **Run named in the SDCs.** The plain SDCs name the run and the layout variant that their
+  figures come from. The run's name is given on make's command line (``make signoff RUN=r18``)
+  and kept in the build folder, and the views stop if it is missing. Release 1.1.1's SDCs read
+  "of run r18, layout variant eco_4", and the headers of the LEF, Liberty and CSV views name
+  ``eco_4``. r18's ``eco_4`` is the database of r15's ``eco_5``, reached with one start of the
+  ECO rounds fewer. No other line of the small views differs from release 1.1's.
+
+The committed views come from ``make views`` in r18: ``check_views`` passed 127 items, and 128
+with the check of the scan view by name (commit 616b290, run on r18's views), ``make
+check-liberty`` compared 14,432 figures within 10 ps or 1%, and ``make check-sdc`` found the
+1,056 port figures within 0.051 ps. ``make views-repeat`` was not run in r18. Timing, power,
+density and every other figure are release 1.1's, as r18's sign-off gave them again.
 
 Release 1.1
 -----------

@@ -197,16 +197,16 @@ not produce the figure.
      - 1.30
      - ``r17_release_1_2_change.rst``
    * - r18
-     - bc00a21 (release 1.1's flow, f0dce83's); later commits for the checks
-     - release run of release 1.2 on an empty machine: release 1.1's base, ECO and fill rounds
-       as in r15 and r16, its filled GDS equal to release 1.1's, its density checks passed, and
-       their fault on the unfilled base GDS; release 1.2's change routed; views, sign-off and
-       the change's fill ran past the end of the session
-     - -0.298 (base), +0.026 after two rounds; +0.019 with fill (``eco_4``)
-     - not read
-     - +0.012 fast (base), +0.050 fast with fill
+     - bc00a21 (release 1.1's flow, f0dce83's); checks at 18f7975 and 616b290
+     - release run of release 1.2 on an empty machine, over two sessions: release 1.1's base,
+       ECO and fill rounds as in r15 and r16, its filled GDS equal to release 1.1's; the density
+       checks and their fault; both releases' views; ``signoff --record`` on both
+       configurations (SIGNOFF PASS) and their own checks; ``--release`` on both at f91303d
+     - -0.298 (base), +0.026 after two rounds; +0.034 signed off, +0.019 with fill (``eco_4``)
      - 0
-     - 0 (router)
+     - +0.012 fast (base), +0.052 signed off, +0.050 fast with fill
+     - 0
+     - 0 (sign-off's routing check, both releases)
      - 1.30 (base)
      - ``r18_release_1_2_run.rst``
 

@@ -12,12 +12,15 @@ sky130hd reference is synthesized from the same RTL with its own wrappers and is
 
 The picture is the routed layout of run r15's `eco_5` (base stages at commit a984973, ECO and
 fill rounds at commit 0b6244b), the layout of release 1.1, with its spare cells (red, one box
-for each of the 59 clusters), drawn without the fill. Release 1.0.1's layout is
+for each of the 59 clusters), drawn without the fill. Run r18 built the same layout again in a
+clean clone, with the same sums of the GDS, netlists and SPEF files. Release 1.0.1's layout is
 `runs/layout_final.png` (run r11, which run r12 repeated byte for byte).
 
 ## Targets and results
 
-The design is signed off at release 1.1. Figures in this table come from run r15,
+The design is signed off at release 1.1.1 and at release 1.2 (commit f91303d, run r18).
+Release 1.1.1 keeps release 1.1's layout, and run r18 gave every figure of this table again
+(`runs/r18_release_1_2_run.rst`). Figures in this table come from run r15,
 `make signoff` in a clean clone (frozen RTL of commit a36561c; base stages at commit a984973,
 ECO and fill rounds at commit 0b6244b, views, `signoff --record` and the own checks at commit
 7a84301, whose flow files are those of 0b6244b): the flow to GDS, ECO rounds judged on
@@ -43,10 +46,21 @@ run's records are in `runs/`, release 1.0.1's figures (run r12) in `doc/release.
 | DC current density | technology LEF | worst element at 25% | r15 own check |
 | LVS | clean, no waiver | clean | r15 sign-off |
 | DRC | clean, no waiver | clean on the filled GDS (sign-off deck, 2,162 s) | r15 sign-off |
-| metal density (kit rules) | 35% global on Activ and Metal1 to Metal5, 25% on TopMetal1, windows 25% | met by every rule but TM2.c (TopMetal2, the chip's layer); Metal2 35.78% global, the least margin; every 800 um window inside the die at 20 um steps met (least Metal2 28.81%) | r15 `make fill-density` |
+| metal density (kit rules) | 35% global on Activ and Metal1 to Metal5, 25% on TopMetal1, windows 25% | met by every rule but TM2.c (TopMetal2, the chip's layer); Metal2 35.78% global, the least margin; every 800 um window inside the die at 20 um steps met (least Metal2 28.81%) | r15 `make fill-density`; r18 with every rule but TM2.c held |
 | equivalence, final netlist to synthesis and RTL | proved | proved (10,489 registers, 2,804 macro inputs) | r15 sign-off |
 | antennas | none | 0 | r15 sign-off |
 | cells | about 31,000 (62,000 ceiling) | 48,542 without buffers and ties (100,172 synthesized) | r15 synthesis |
+
+## Release 1.1.1
+
+Release 1.1.1 keeps release 1.1's RTL, layout, fill and large views. Every density rule of the
+kit but TM2.c is now held by `make fill-density`, which fails when one is missed and which `make
+signoff` runs, and the plain SDCs name the run that made them (`make signoff RUN=NAME`). Its
+small views come from run r18 (`eco_4`, the database of r15's `eco_5`) and differ from release
+1.1's in their header lines alone. In r18, `signoff --record` gave SIGNOFF PASS (29 groups;
+lock, frozen, levels, faults and record not applicable), and the own checks passed.
+`signoff run signoff/pn_tracker.toml --release` at commit f91303d gave SIGNOFF PASS with nothing
+open (31 groups; frozen, levels and faults not applicable; rebuilt 22 of 22, record 17 of 17).
 
 ## Release 1.1
 
@@ -78,48 +92,52 @@ applicable), and the own checks passed. `signoff run signoff/pn_tracker.toml --r
 | sign-off drc and lvs on the filled GDS | clean; drc 1,749 s alone at -j 4, 2,162 s within `--record`, 822 s within `--release` | r15 |
 | hand-off views | rebuilt 22 of 22; `check_liberty` 14,432 figures, `check_sdc_views` 1,056 ports, `check_views` 127 items passed; `make views-repeat` 31 files with equal sums | r15 |
 
-## Release 1.2 (in preparation)
+## Release 1.2
 
 Release 1.2 adds an error interrupt and ID version 2 to release 1.1 as a metal-only change from
-the spare cells, on release 1.1's database (interface document, Interrupt). Its
-RTL, model and bench changes are patches in `eco/release_1_2/`, which make applies to a copy
-of the tree; the layout change is a script on release 1.1's database; it has its own sign-off
-configuration, `signoff/pn_tracker_release_1_2.toml`, with a `[frozen]` table. Release 1.2 is
-not released: its release run (`make release-1-2` in a clean clone) has not been made. The
-figures below come from run r17, the change's scripts on r15's `eco_5` (release 1.1's
-database) in the working checkout, routed with the scripts of commit 5aaea95, and from the
-release 1.2 bench runs.
+the spare cells, on release 1.1's database (interface document, Interrupt). Its RTL, model and
+bench changes are patches in `eco/release_1_2/`, which make applies to a copy of the tree; the
+layout change is a script on release 1.1's database; it has its own sign-off configuration,
+`signoff/pn_tracker_release_1_2.toml`, with a `[frozen]` table. Its release run is r18: `make
+release-1-2 RUN=r18` in a clean clone, which built release 1.1's layout first and then ran
+release 1.1's checks beside the change (`runs/r18_release_1_2_run.rst`). In r18, `signoff
+--record` on release 1.2's configuration gave SIGNOFF PASS (30 groups; lock, levels, faults and
+record not applicable), and the own checks passed. `signoff run
+signoff/pn_tracker_release_1_2.toml --release` at commit f91303d gave SIGNOFF PASS with nothing
+open (32 groups; levels and faults not applicable; frozen 10 of 10, rebuilt 22 of 22, record 17
+of 17). The figures below come from r18; the per-path slack with the fill comes from the trial
+r17, which gave the same wiring and worst slacks.
 
 ![changed nets](runs/release_1_2_changed_nets_area.png)
 
-The picture shows the register area of r17's layout (x 1200 to 1660 um, y 990 to 1540 um):
+The picture shows the register area of the change's layout (x 1200 to 1660 um, y 990 to 1540 um):
 the 29 changed nets in magenta, and the 12 spares that the change uses in yellow, in clusters
 35 (bottom), 48 (middle) and 54 (top right). `runs/release_1_2_changed_nets.png` shows the
 whole die.
 
-| target | limit | release 1.1 (r15) | release 1.2 (r17) |
+| target | limit | release 1.1 (r15) | release 1.2 (r18) |
 |---|---|---|---|
 | cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 (sign-off's `[frozen]`) |
 | nets rerouted | the 29 changed nets | | 29 |
 | layers changed | as few as routing allows | | Metal1 to Metal4, Via1 to Via3 (5,898 um of wire, 418 vias) |
 | routing check, antennas | clean | clean | clean (sign-off, after the held wiring took the router's patches) |
-| LVS and DRC on the filled GDS | clean, no waiver | clean | clean (drc 2,089 s) |
+| LVS and DRC on the filled GDS | clean, no waiver | clean | clean (drc 3,652 s) |
 | masks below Metal1 and unchanged layers, fill included | equal to release 1.1's | | equal on 22 layers (`make compare-masks`) |
 | equivalence with the patched RTL | proved | proved | proved |
 | setup, func slow, without / with fill | at least 0 | +0.034 / +0.019 ns | +0.034 / +0.019 ns |
 | hold, fast, without / with fill | at least 0 | +0.052 / +0.050 ns | +0.052 / +0.050 ns |
-| `access_rdata[1]` setup with fill | at least 0 | +0.592 ns | +0.589 ns |
+| `access_rdata[1]` setup with fill | at least 0 | +0.592 ns | +0.589 ns (r17) |
 | clock-pin slew, typical, without / with fill | at most 150 ps | 76.4 / 84.4 ps | 76.4 / 84.4 ps |
 | port-register skew, without / with fill | at most 0.5 ns | 0.305 / 0.314 ns | 0.305 / 0.314 ns |
 | scan shift | every chain | 8 chains, 10,479 flops | 8 chains, 10,480 flops, chain 6 of 1,480 |
-| metal density after fill, least global | 35% | Metal2 35.78% | Metal2 35.74% |
+| metal density after fill, least global | 35%, every rule but TM2.c | Metal2 35.78% | Metal2 35.74% |
 | clk_core insertion delay, without / with fill | at most 3.0 ns | 2.595 / 2.676 ns | 2.595 / 2.676 ns |
 | idle to full-load power | at most 15% | 13.6% | 13.2% (release 1.2's idle run checks more writes) |
 | four-state reset, both netlists | no unknown control output | pass | pass |
 | static IR drop, DC current density | at most 3%; technology LEF | 0.084% (1.01 mV); worst 25% | 0.084% (1.01 mV); worst 25% |
 | release 1.2 bench, coverage | pass, every line and branch | | 16 of 16 items, 800 of 800 lines, 356 of 356 branches |
 | bench on the resynthesized and final netlists | pass | | 24 of 24 (sign-off's gatesim) |
-| mutants, new logic in the draw | 26 of 30, 14 of 20 | | 29/30 and 17/20; focused draw 27/30 and 19/20 |
+| mutants, new logic in the draw | 26 of 30, 14 of 20 | | 29/30 and 17/20; focused draw 27/30 and 19/20 (`make release-1-2-mutants`, not run in r18) |
 
 ## Status
 
@@ -198,33 +216,24 @@ Closed:
   r17 on release 1.1's database passed `[frozen]`, equivalence, structure, crossings,
   routing, antennas, every timing group with and without the fill, the density check and the
   mask comparison;
+- release 1.2's release run r18 (`make release-1-2 RUN=r18` in a clean clone): release 1.1's
+  layout again with release 1.1's sums, both configurations' `signoff --record` with SIGNOFF
+  PASS, every own check of both releases, the mask comparison and `make fill-density` with every
+  rule but TM2.c held on both fills (`runs/r18_release_1_2_run.rst`);
+- both releases' small views from r18 (`views/`, `views/release_1_2/`), with the run and layout
+  variant named in the SDCs' header (`make signoff RUN=NAME`), and release 1.2's rows in
+  `runs/signoff.csv`;
 - release 1.1 rebuilt from a clean checkout (run r16, `make signoff` at commit de63b79): every
   round's figure equals r15's, and the GDS, both netlists and the six SPEF files equal the sums
   in the release notes byte for byte (`runs/r16_release_1_1_rebuild.rst`).
 
 Open:
-- release 1.2's release run: `make release-1-2 RUN=NAME` in a clean clone, which builds release
-  1.1's layout first and then runs release 1.1's checks beside the change, with `signoff
-  --record` and `--release` on both configurations; until then release 1.2's figures come from
-  the trial r17. Run r18 started it on an empty machine: release 1.1's layout took 3 hours to
-  the routed base and 1.2 hours of ECO rounds, with the same figures as r15 and r16
-  (`runs/r18_release_1_2_run.rst`), the fill rounds gave release 1.1's filled GDS byte for
-  byte, which passed `make fill-density` with the rules held, and release 1.2's change routed
-  as in r17, whose fill passed it too (Metal2 35.74% global); the views and sign-off ran past
-  the end of the session. The whole run takes longer than one session, so it finishes only where its
-  build folder is kept between sessions;
-- release 1.1's views with the run named in the SDCs' header: the committed SDCs in `views/`
-  still name run r12 for r15's `eco_5`, and their header lines will differ from a rebuild until
-  r18's views are committed; with them, release 1.1's and release 1.2's sign-off with the
-  density rules held by `make fill-density` on the filled GDS, from r18's checks, which have not
-  run yet (r16's small views and checks were never built, since r16 ran past its session and
-  its build folder is gone);
-- release 1.2's small views (`views/release_1_2/`, `make release-1-2-views-commit`), its rows in
-  `runs/signoff.csv` and the full `signoff --record` on its configuration: r17's first full run
-  was stopped after routing and lvs found the patches missing from the held wiring, and the
-  views of the final route were not built in the session (every other group of the command
-  passed on r17's final route when run in parts); the `rebuilt` check of release 1.2's
-  configuration fails until the views are committed;
+- release 1.2's LEF has release 1.1's pins, shapes and obstructions, but lists the VDD and VSS
+  pins in the other order, so it is not equal to release 1.1's byte for byte (r18); a LEF reader
+  takes the pins by name;
+- the whole release run (`make release-1-2`) takes longer than one session on this machine
+  (release 1.1's layout about 5.5 hours, then about 2 hours of checks and change at 6 threads),
+  so it finishes only where its build folder is kept between sessions; r18 ran over two;
 - `eco/release_1_2/connect.tcl` repeats the net pin list procedure of `flow/eco/repair.tcl`
   (9 lines, `duplicates`), which stays as release 1.1 has it;
 - the planned size: the design is 48,542 cells without buffers and ties against the
@@ -236,9 +245,9 @@ Open:
   reaches +0.049 ns on that path with the transition target alone;
 - sign-off's density check stays off, because the kit's deck cannot leave out TM2.c, the global
   minimum on TopMetal2, which is the chip's layer and stays empty in the block; `make
-  fill-density` stands in and fails on any other rule of the deck or of our table of the filled
-  GDS (seen failing on the unfilled GDS, `make fill-density-fault`, run r18), and `make signoff`
-  and `make release-1-2` run it;
+  fill-density` stands in and fails on any other rule of the deck, on any missed row of our
+  table of the filled GDS and on any missed window (seen failing on the unfilled GDS, `make
+  fill-density-fault`, run r18), and `make signoff` and `make release-1-2` run it;
 - the ECO's sizing reads better on its estimates than on sign-off's extraction, by up to 0.2 ns
   on the correlator's accumulate path (r15's third rounds and `eco_4`), so the release layout
   closes on useful skew; its setup margin with the fill is +0.019 ns;
@@ -256,17 +265,28 @@ Open:
   the reset arcs are not compared by `make check-liberty`, and its clock-to-output reference
   shares its tool with the model writer at every load but 20 fF (`doc/integration.rst`).
 
-The design is signed off at release 1.1: run r15 gave SIGNOFF PASS with `--record` and with
-`--release`, and the own checks passed. The target table and the release 1.1 table come from run
-r15 at the commits named above; release 1.0.1's figures (run r12) are in `doc/release.rst`.
+The design is signed off at release 1.1.1 and release 1.2: run r18 gave SIGNOFF PASS with
+`--record` on both configurations and with `--release` at commit f91303d, and the own checks of
+both passed. The target table and the release 1.1 table come from run r15 at the commits named
+above, which r18 repeated; the release 1.2 table comes from r18; release 1.0.1's figures (run
+r12) are in `doc/release.rst`.
 
 ## Release
+
+Release 1.2 and release 1.1.1 are commit f91303d (run r18). Release 1.2 adds the error
+interrupt and ID version 2 to release 1.1's layout in Metal1 to Metal4 and Via1 to Via3 from the
+spare cells; release 1.1.1 keeps release 1.1's layout and holds the density rules by a check
+that fails, with the run named in its SDCs. `signoff run ... --release` at that commit gave
+SIGNOFF PASS with nothing open on both configurations. Later commits change documents only.
+The release notes (`doc/release.rst`) list what changed, the spares used, the nets and layers
+rerouted, the `[frozen]` figures, the mask comparison, timing with and without the fill, density
+and the views with their sizes and SHA-256 sums.
 
 Release 1.1 is commit f0dce83. `signoff run signoff/pn_tracker.toml --release` on run r15's
 layout at that commit gave SIGNOFF PASS with nothing open (31 groups; frozen, levels and faults
 not applicable; rebuilt 22 of 22, record 17 of 17), as it had at commit 2d110f1, which holds the
-same flow, views and configuration. Later commits change documents only. It is a new layout of the frozen RTL with spare cells, fill that meets the kit's
-density rules but TopMetal2's, and timing that holds with the fill; the release notes
+same flow, views and configuration. It is a new layout of the frozen RTL with spare cells, fill
+that meets the kit's density rules but TopMetal2's, and timing that holds with the fill; the release notes
 (`doc/release.rst`) list what changed, the views with their sizes and SHA-256 sums, the spare
 table, the density after fill, timing with and without the fill, and the known limits.
 
@@ -276,16 +296,16 @@ netlist and views that repeat byte for byte, and it fixed the GAIN write cycle i
 document. `signoff run signoff/pn_tracker.toml --release` on run r12's layout at that commit gave
 SIGNOFF PASS with nothing open (31 groups, rebuilt 21 of 21, record 17 of 17).
 
-Release 1.0 is commit 35b904a (run r11). The notes of all three releases are in
-`doc/release.rst`.
+Release 1.0 is commit 35b904a (run r11). The notes of every release are in `doc/release.rst`.
 
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off and is installed on the
 machine, OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator 5, the IHP
 SG13G2 and sky130A process kits (`$PDK_ROOT`), KLayout with its Python module (`$PYTHON_EXE`)
-for the fill and the views, and Python 3 with pytest. `make check-sdc` runs its sessions in a
-mount namespace of their own (`unshare` of util-linux), which needs root.
+for the fill and the views, Python 3 with pytest, and gcc for the phase detector's bounds sweep.
+`make check-sdc` runs its sessions in a mount namespace of their own (`unshare` of util-linux),
+which needs root.
 
 ## Use
 
