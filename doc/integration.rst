@@ -24,6 +24,8 @@ these points:
   patterns are one bit longer, and every position after 1,068 moves down by one. The scan view
   of release 1.2 gives the chains.
 - Release 1.2's small views are in ``views/release_1_2/``, release 1.1's stay in ``views/``.
+  Release 1.2's LEF has release 1.1's pins and shapes but lists VDD and VSS in the other
+  order. The plain SDCs of both name the run and layout variant that their figures come from.
 
 Clocks and resets
 -----------------
