@@ -265,7 +265,8 @@ What changed, and why:
 The committed views come from ``make views`` in r18: ``check_views`` passed 127 items, and 128
 with the check of the scan view by name (commit 616b290, run on r18's views), ``make
 check-liberty`` compared 14,432 figures within 10 ps or 1%, and ``make check-sdc`` found the
-1,056 port figures within 0.051 ps. ``make views-repeat`` was not run in r18. Timing, power,
+1,056 port figures within 0.051 ps. ``make views-repeat`` built the fill and the views a second
+time from the same database in r18 and gave 31 files with equal sizes and sums. Timing, power,
 density and every other figure are release 1.1's, as r18's sign-off gave them again.
 
 Release 1.1

@@ -194,9 +194,18 @@ project's parent folder, whose ``build`` links to r18's build folder, ``signoff 
 
 Release 1.1.1 and release 1.2 are commit f91303d.
 
+Repeat of release 1.1's views
+-----------------------------
+
+``make views-repeat`` ran in the clone after the release runs, at commit b21e009 (06:50 to
+08:33, 4 threads): the second fill GDS equalled the first (``cmp``), the second views passed
+``check_views`` (128 items), ``check-liberty`` and ``check-sdc``, and::
+
+   views-repeat: PASS, 31 files with equal sums in both builds
+
 Not run
 -------
 
-``make views-repeat`` was not run in r18. Release 1.2's focused mutant draw (``make
+Release 1.2's focused mutant draw (``make
 release-1-2-mutants``) was not run again; sign-off's own draw ran in both record runs (29 of 30
 and 17 of 20).

@@ -222,7 +222,8 @@ Closed:
   rule but TM2.c held on both fills (`runs/r18_release_1_2_run.rst`);
 - both releases' small views from r18 (`views/`, `views/release_1_2/`), with the run and layout
   variant named in the SDCs' header (`make signoff RUN=NAME`), and release 1.2's rows in
-  `runs/signoff.csv`;
+  `runs/signoff.csv`; release 1.1's fill and views built a second time in r18 gave 31 files with
+  equal sums (`make views-repeat`);
 - release 1.1 rebuilt from a clean checkout (run r16, `make signoff` at commit de63b79): every
   round's figure equals r15's, and the GDS, both netlists and the six SPEF files equal the sums
   in the release notes byte for byte (`runs/r16_release_1_1_rebuild.rst`).
